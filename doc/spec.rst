@@ -1,0 +1,427 @@
+weisshorn-ulc specification
+===========================
+
+weisshorn-ulc is the cross-polarized uplink eigenbeam combiner of a 64T64R LTE
+radio unit. For each polarization and each 60 MHz carrier group it receives the
+eight column-domain streams of frequency-domain samples, applies a slot-frozen
+eigenbeam, and tracks the dominant column-domain eigenvector of every 8-PRB
+subband. The top level pairs the two polarization beams of each group,
+accumulates their 2x2 correlation per subband and slot, solves a regularized
+2x2 MMSE combiner and applies it. The block is built in ASAP7 as four hardened
+copies of the partition ``ulc_pol`` and the top level ``ulc_top``.
+
+Ports, handshakes, the control ring, the register map and the resets are given
+in the interface specification (doc/interface.rst). This document gives the
+structure, the arithmetic, the schedules and the physical plan.
+
+Names
+-----
+
+=============================  ====================================================
+item                           name
+=============================  ====================================================
+levels                         ``ulc_pol`` (instances ``u_pol0`` to ``u_pol3``), ``ulc_top``
+clocks                         ``clk`` core, ``ring_clk`` control ring
+resets                         ``rst_n`` core, ``ring_rst_n`` ring, both active low
+modes                          ``func``, ``shift`` (``scan_en`` = 1)
+sizing parameter               ``N_CMUL``, complex multipliers per partition (2 to 4)
+bench figures                  ``FIGURE cycles_per_snapshot``, ``FIGURE cycles_per_sample``
+=============================  ====================================================
+
+``clk`` is 1.01725 ns in ``func`` (983.04 MHz, 32 times 30.72 MHz) and 0.96969 ns
+in rev B (1,031.25 MHz, the fronthaul line clock of 25.78125 Gb/s divided by 25,
+rounded down). Both clocks are 10 ns in ``shift``. ``ring_clk`` is 10 ns and
+asynchronous to ``clk``.
+
+Partition instance ``u_polN`` serves stream N = 2 x polarization + group. Group 0
+pairs ``u_pol0`` (polarization 0) with ``u_pol2`` (polarization 1), group 1 pairs
+``u_pol1`` with ``u_pol3``.
+
+Traffic
+-------
+
+A group carries three 20 MHz carriers of 100 PRB, 3,600 subcarriers per
+symbol. A carrier has 13 subbands of 8 PRB, the last one of 4 PRB, so a group
+has 39 subbands (0 to 38) and a subband run is 96 or 48 subcarriers. A snapshot
+is the eight column samples of one subcarrier of one symbol. Symbols are
+numbered 0 to 13 in the subframe, and the slot is the symbol's bit
+``sym >= 7``. A slot boundary is a change of that bit between consecutive
+runs.
+
+The required rate is 54.0 M snapshots/s per partition and 54.0 M combined
+samples/s per group. The partition takes one snapshot per frame of 18 cycles,
+which gives 54.6 M/s at 983.04 MHz and 57.3 M/s in rev B.
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex value has its real part in
+the low half of a word and its imaginary part in the high half. Floor
+division by a power of two is an arithmetic right shift; ``sat_n`` clamps to
+the signed n-bit range.
+
+=========  =============  ==========  =====================================================
+value      stored bits    scale       notes
+=========  =============  ==========  =====================================================
+x_i        16 + 16        2^-15       column sample, i = 0 to 7
+w_i        15 + 15        2^-13       working weight, range [-2, 2)
+wf_i       15 + 15        2^-13       frozen (beam) weight
+P          16             float       E in bits 15:11, M in bits 10:0, value (2^11 + M) x 2^(E - 27)
+beam       16 + 16        2^-15       ``bm_data``
+a, c       30 + 30        2^exp       correlation mantissas, unsigned
+b          32 + 32        2^exp       correlation mantissa, signed
+exp        4              --          shared exponent of a subband's R
+v_k        16 + 16        2^-14       combiner weight, range [-2, 2)
+out        16 + 16        2^-15       ``fhN_data``
+k          4              --          forgetting exponent, beta = 1 - 2^-k, 1 to 10
+rho        16             2^-15       regularization, 128 to 32767 (rho_min = 2^-8)
+=========  =============  ==========  =====================================================
+
+P has no zero and no subnormal values. Its range is P_min = 2^-16 (E = 0,
+M = 0) to P_max = (2 - 2^-11) x 2^15 (E = 31, M = 2047). The state word of a
+subband is 256 bits: w_i in bits 30i+29 to 30i (real part in the low 15 bits)
+and P in bits 255 to 240.
+
+The forgetting exponent is limited to 10 because P and the weights must still
+move at the largest k. A silent update multiplies P by 1/beta = 1 + 2^-k, and
+half a step of the 12-bit significand is at most 2^-12 of P, so every k up to
+11 moves P. The weight step at steady state is about 2^-k of the weight error,
+and a weight LSB is 2^-13, so at k = 10 an error of 1/16 still moves a weight.
+At k = 13 neither holds and the tracker would stay on a departed user.
+
+Reciprocal
+----------
+
+``ulc_recip`` serves the tracker and the solver. Its input D lies in
+[2^15, 2^16) and its output R approximates 2^30 / D.
+
+#. Seed: i = (D >> 9) - 64, S0 = floor(2^23 / (129 + 2i) + 1/2). The table
+   has 64 entries of 16 bits, computed by a constant function in the RTL.
+#. Error: e = 2^31 - D x S0, e16 = floor(e / 2^9).
+#. Newton-Raphson step: R16 = S0 + floor(S0 x e16 / 2^22).
+#. R = min(floor(R16 / 2), 32767).
+
+Each product is a two-cycle multiply inside the unit. The unit has seven
+cycles of latency (seed, two cycles, error, two cycles, sum) and takes a new
+input every cycle.
+
+Beam
+----
+
+For every processed snapshot, B = sum over i of conj(wf_i) x x_i, computed
+exactly, and beam = sat16(floor((B + 2^14) / 2^15)) for each part. The gain
+from the column samples to the beam is therefore 1/4 for unit-norm weights, so
+a coherent full-scale wave on all eight columns (2.83 times full scale after
+combining) gives 0.71 of full scale.
+
+Tracker update
+--------------
+
+The tracker runs a rank-one PAST recursion with exponential forgetting:
+y = w^H x, r = 1 / (beta + P |y|^2), P' = P r, c = beta r,
+w' = c w + (P' conj(y)) x. In integers, with X_i, W_i, E and M as stored and
+Pm = 2^11 + M:
+
+#. Y = sum over i of conj(W_i) x X_i, exact (at most 35 bits a part).
+#. s_y is the least s >= 0 for which both parts of floor(Y / 2^s) lie in
+   [-2^15, 2^15). Y16 = floor(Y / 2^s_y) for each part.
+#. Q = Y16.re^2 + Y16.im^2.
+#. s_q is the least s >= 0 with floor(Q / 2^s) < 2^15. Q16 = floor(Q / 2^s_q).
+#. T = Pm x Q16.
+#. U = floor(T x 2^(E + s_q + 2 s_y - 53)) and q = 2^30 - 2^(30 - k) + U. q is
+   beta + P |y|^2 with 30 fractional bits.
+#. L = floor(log2 q), at least 29. Qm = floor(q / 2^(L - 15)).
+#. R = recip(Qm). r is R x 2^(15 - L).
+#. Z = Pm x R. n = floor(log2 Z), 25 or 26. Pm' = floor((Z + 2^(n - 12)) / 2^(n - 11));
+   if Pm' = 2^12, then Pm' = 2^11 and n = n + 1. E' = E + n - L + 4.
+   The new P (E_n, M_n) is P_min if E' < 0, P_max if E' > 31, and otherwise
+   (E', Pm' - 2^11). Pm_n = 2^11 + M_n.
+#. C = floor((R - floor(R / 2^k)) / 2^(L - 29)). C is c in Q1.14.
+#. V_i = conj(Y16) x X_i, exact. s_v is the least s >= 0 for which all
+   sixteen parts of floor(V_i / 2^s) lie in [-2^15, 2^15).
+   V16_i = floor(V_i / 2^s_v).
+#. G_i = Pm_n x V16_i, with the new P after saturation.
+#. A_i = C x W_i.
+#. For each part, W'_i = sat15(floor((A_i + floor(G_i x 2^(E_n + s_y + s_v - 43)) + 2^13) / 2^14)).
+
+The new state is W'_i with the new P. The intermediate widths of the RTL may
+be smaller than the exact values wherever the result cannot change. The sum in
+the last step may, for example, be clamped at 2^40, since any sum that large
+saturates W' anyway.
+
+The tracker takes 35 multiplier operations per update: Y (8), Q (1), T (1),
+Z (1), V (8), G (8) and A (8). Each operation is one issue of a pooled 16x16
+complex multiplier. A beam takes 8 more.
+
+Tracked snapshots
+-----------------
+
+The tracker updates on every second processed snapshot with ``N_CMUL`` of 3 or
+4, and on every third with 2. The count is of processed snapshots: it starts at
+zero with the first snapshot kept after ``rst_n`` (that snapshot is tracked),
+and it does not advance on empty frames, on stalls or on input that is
+dropped. The set of tracked subcarriers therefore depends only on the stream,
+never on its timing, and at most one update is in flight at any time. Beams are
+produced for every processed snapshot whatever ``N_CMUL`` is.
+
+Multiplier pool and issue table
+-------------------------------
+
+Each ``ulc_cmul`` takes two 16-bit complex operands, an optional conjugate of
+the second, and returns the exact 33-bit product parts three cycles later. The
+pool issues at most ``N_CMUL`` operations a cycle from a static table indexed
+by the cycle within the tracker's window. The window starts at cycle t = 0, the
+compute start of the tracked snapshot, two cycles after the frame start (the
+frame start reads the state SRAMs). A beam issues in every frame at fixed
+cycles that the tracker never uses.
+
+The table for ``N_CMUL`` = 3 (loop budget 36 cycles):
+
+=====  =================  ============================================
+cycle  pool issue         other steps
+=====  =================  ============================================
+0      Y0 Y1 Y2
+1      Y3 Y4 Y5
+2      Y6 Y7
+3      beam 0 1 2         Y0-2 arrive, partial sum
+4      beam 3 4 5         Y3-5 arrive
+5      beam 6 7           Y6-7 arrive, Y registered
+6                         s_y, Y16
+7      Q V0 V1
+8      V2 V3 V4
+9      V5 V6 V7
+10                        Q arrives, s_q, Q16
+11     T
+13                        s_v, V16
+14                        T arrives, U
+15                        q
+16                        L, Qm
+17-23                     reciprocal, R registered at the end of 23
+24     Z                  C
+25     A0 A1 A2
+26     A3 A4 A5
+27     A6 A7              Z arrives, P' rounded and saturated
+28     G0 G1 G2
+29     G3 G4 G5
+30     G6 G7
+31                        W'0-2
+32                        W'3-5
+33                        W'6-7, state register written
+=====  =================  ============================================
+
+The beam of the following frame issues at cycles 21 to 23 (frame offsets 3 to
+5), which the tracker leaves free.
+
+The state is written at the end of cycle 33 and read by the next tracked
+snapshot at cycle 36, a margin of two cycles. The pool is busy in 51 of 108
+slots of the 36-cycle window (35 tracker and 16 beam operations).
+
+With ``N_CMUL`` = 4 (budget 36): Y at cycles 0-1, beam at frame offsets 2-3,
+Q with V0-2 at 6, V3-6 at 7, V7 at 8, T at 10, reciprocal 16-22, Z with A0-2
+at 23, A3-6 at 24, A7 at 25, G0-3 at 27, G4-7 at 28, state written at the end
+of 31, a margin of four cycles.
+
+With ``N_CMUL`` = 2 (budget 54, every third snapshot tracked): Y at 0-3, beam
+at frame offsets 4-7, Q with V0 at 8, V1-V6 at 9-11, V7 with T at 12,
+reciprocal 19-25, Z with A0 at 26, A1-A6 at 27-29, A7 with G0 at 30, G1-G6 at
+31-33, G7 at 34, state written at the end of 37, a margin of 16 cycles.
+
+The RTL asserts that every update writes its state within the budget after its
+compute start.
+
+Partition ``ulc_pol``
+---------------------
+
+=================  ===========================================================
+unit               function
+=================  ===========================================================
+``ulc_pol_in``     beat assembly into a 256-bit snapshot with its tags, two snapshot buffers, tag check, drop after reset
+``ulc_pol_seq``    frame counter, run start and end, slot change, SRAM access order, issue table, initialization
+``ulc_cmul``       pipelined 16x16 complex multiplier, ``N_CMUL`` of them in the pool
+``ulc_pol_beam``   beam sum, rounding, ``bm_*`` output with skid buffer
+``ulc_pol_track``  tracker update steps between the pool operations
+``ulc_recip``      reciprocal
+``ulc_pol_state``  working and previous state registers, frozen weight register, both SRAMs
+``ulc_ring_node``  ring register, hop-count addressing, registers, crossings to ``clk``
+wrappers           ``ulc_sram_64x256``, ``ulc_clkgate``, ``ulc_sync``
+=================  ===========================================================
+
+Frames. A free-running counter divides time into frames of 18 cycles from the
+end of initialization. At a frame start the sequencer takes the oldest complete
+snapshot if there is one, the beam output has room for its result, and no
+state hazard holds it (below). Otherwise the frame is empty. The snapshot
+buffer is released at the end of the frame, so with two buffers the input
+accepts one snapshot per frame.
+
+State handling. The working state of the current run lives in the current
+register, loaded at run start. A second register holds the previous run while
+its last update completes and is written back to the working SRAM. At run
+start the new subband is compared with both registers, and a register that
+holds it is used in place of the SRAM word. If that register has an update in
+flight, the run's first snapshot waits for the next frame start after the
+update is written. The same wait applies when the previous register is needed
+for a new write-back while it still has an update in flight. The results are
+therefore those of sequential processing in stream order.
+
+Freeze. A bit for each subband records whether its beam weights were frozen in
+the current slot. The bits clear at a slot boundary. On the first run of a
+subband in a slot its working weights, as they stand after all earlier updates,
+are written into the frozen SRAM and loaded as the beam weights of the run.
+Otherwise the beam weights are read from the frozen SRAM at run start. After
+``rst_n`` no subband counts as frozen, so the first run of every subband
+freezes.
+
+Settings. The forgetting exponent k in use is taken from the core's copy of
+the ring register at the first processed snapshot after ``rst_n`` and at each
+slot boundary, so a whole slot uses one k.
+
+Initialization. After ``rst_n`` the partition first fetches the ring's current
+settings, then writes the initial state into all 64 words of both SRAMs: every
+weight is 2896 + 0j (1/sqrt(8) in Q1.13) and P is the ring's P0. Only then does
+``fe_ready`` rise. Equal weights on all columns adapt even when one column is
+silent, which a unit vector on column 0 would not. The input then drops
+snapshots until the first one whose (``fe_sb``, ``fe_sym``) differs from the
+first snapshot received, so that after a reset in mid-traffic both
+polarizations of a group restart on a run boundary.
+
+Floorplan. The partition is about as tall as wide and starts at 52%
+utilization of cells and macros over the core. The working SRAM stands on the
+west edge, mirrored so that its pin face looks east, and the frozen SRAM on the
+east edge with its pin face looking west. The datapath runs north to south
+between them: input buffers under the ``fe_*`` pins, state registers and
+multiplier pool in the centre, the beam output at the south edge above the
+``bm_*`` pins. The ring enters on the east edge and leaves on the west edge.
+Routing uses M1 to M6, with power pins on M6.
+
+Top ``ulc_top``
+---------------
+
+=================  ===========================================================
+unit               function
+=================  ===========================================================
+``ulc_bm_pipe``    two register stages with valid and ready for each partition's beam bus
+``ulc_align``      pairs the two polarization beams of a group, eight entries a side
+``ulc_corr``       2x2 correlation per subband and slot, two 128x64 SRAMs
+``ulc_solve``      regularized 2x2 MMSE solve, one per group
+``ulc_comb``       applies the weights, ``fhN_*`` output with skid buffer, weight SRAM
+``ulc_ring_node``  the top's own node, first on the ring
+``ulc_ring_ret``   register before ``ring_out``
+=================  ===========================================================
+
+Each group has one 16x16 complex multiplier, shared by the correlation (three
+operations a pair), the combiner (two) and the solver (ten a subband), and
+its own reciprocal. A group takes one pair every 18 cycles.
+
+Alignment. ``ulc_align`` holds eight beams of each polarization. When both
+heads are present and their tags are equal, the pair is passed on. When they
+differ, the head with the earlier tag is dropped and a status counter of the
+group counts it. A tag (sym, sb) is earlier than (sym', sb') when
+d = (sym' - sym) mod 14 lies in 1 to 6, or when d = 0 and sb < sb'. Symbols
+that are seven apart count the first head as later. The comparison works
+across the subframe wrap, so after a reset that catches one polarization at
+(13, 38) and the other at (0, 0), only the run (13, 38) is dropped.
+
+Correlation. For each pair (z0, z1): a += |z0|^2, c += |z1|^2,
+b += z0 conj(z1), exactly, in registers during a run. The SRAMs hold the
+partial sums of each (bank, subband), bank = ``sym >= 7``, in block floating
+point: one word {exp[3:0], c[29:0], a[29:0]} and one word {b.im[31:0],
+b.re[31:0]}. At run start the partial sums are loaded as mantissa x 2^exp if
+the subband already has a sum in this bank and slot, else as zero. At run end
+exp is the least value from 0 to 15 for which a and c are below 2^30 and both
+parts of b lie in [-2^31, 2^31) after floor division by 2^exp, and the
+mantissas are stored (saturated where exp = 15 is not enough). A full-scale
+slot of 672 pairs needs 41 bits, which exp = 11 covers, and a subband 60 dB
+weaker keeps at least 21 significant bits. The valid bits of a bank clear at
+each slot boundary. The stored mantissas, not the wider register values, seed
+the next run of the same bank and subband, also when it follows at once.
+
+Solve. A subband's sum for the slot is final at the end of its first run in
+the slot's last symbol (6 or 13), and the solve is queued then. At a slot
+boundary every subband of the finished slot that was not yet solved is queued
+as well, in ascending order, an absent one too. The result goes to the weight
+SRAM's other bank, for use in the next slot. Solves never wait on the
+combiner. With a, c, b and exp as stored:
+
+#. k = 1 if c > a, else 0.
+#. If exp = 0 and a + c < 256, v = e_k (16384 on the diagonal, zero elsewhere).
+#. t = floor(log2 max(a, c)). A', C' and both parts of B' are a, c and b
+   scaled by 2^(13 - t) (floor division when 13 - t is negative), so that
+   max(A', C') lies in [2^13, 2^14).
+#. D = floor(rho_reg x floor((A' + C') / 2) / 2^15). D is at least 16.
+#. F = max(A' C' - |B'|^2, 0).
+#. N = F + A' D for k = 0, F + C' D for k = 1.
+#. Den = F + D (A' + C') + D^2. L = floor(log2 Den).
+#. Dn, Nk and the off-diagonal numerator O are Den, N and D x conj(B')
+   (k = 0) or D x B' (k = 1) scaled by 2^(15 - L), 2^(14 - L) and
+   2^(14 - L), with floor division for negative exponents.
+   R = recip(Dn).
+#. The diagonal weight is floor(Nk x R / 2^15) + 0j, and the off-diagonal
+   weight is floor(O x R / 2^15) for each part. For k = 0, v0 is the diagonal
+   and v1 the off-diagonal weight; for k = 1 the other way round.
+
+This is v = (R + d I)^-1 R e_k with d = rho (a + c) / 2, which tends to
+selection of the stronger polarization as rho falls and to its maximum-ratio
+combining as rho grows. Because the exponent scales numerator and denominator
+alike, it does not enter the solve.
+
+Combine. out = conj(v0) z0 + conj(v1) z1, exact, and the output is
+sat16(floor((out + 2^13) / 2^14)) for each part. The weights are those of the
+pair's bank (``sym >= 7``), read once at run start. If they are not yet
+written, the combiner holds the pair until they are. Pairs are taken by the
+correlator and the combiner in the same cycle, and the combiner waits with the
+pair in its own register, so a waiting combiner never stops the run-end flush
+that finishes the solve it waits for.
+
+Weight banks. After ``rst_n`` the top writes v = e0 (16384, 0) into both banks
+of each weight SRAM before ``bm_ready`` rises. The first pair after reset starts
+a slot. At each slot start with bank p, the ready bits of bank 1 - p clear,
+since the solves of the new slot will write it. The rho in use is taken from
+the core's copy at each slot start.
+
+Floorplan. The top is a strip about four times as long as it is tall. The
+partitions sit in a row along the north edge, ``u_pol0`` at the west end,
+with channels of at most 10 um that carry wires only. A band of about 25 um
+below them holds the top's logic and SRAMs, group 0 under ``u_pol1`` and group
+1 under ``u_pol2``. A thin row region along the north edge holds the ``fe*``
+port buffers. The beam buses and the ring run the band's length on M4 and M6,
+since the partitions own M1 to M6 and M7 is vertical. The top routes M1 to M7,
+and M7 straps over the whole strip join the partitions' M6 straps and form the
+top's power pins.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge, and a trunk along the band
+feeds each partition's ``clk`` pin and the top's own tree. The top's registers
+that meet partition pins are balanced to the partitions' insertion delay as
+their timing views give it. ``ring_clk`` has its own tree. Every crossing
+between the clocks is a two-flop synchronizer (``ulc_sync``) or a held word
+qualified by one, constrained by set_max_delay with the hold check removed.
+
+Clock gates are ICG cells behind ``ulc_clkgate``, with the test enable on
+``scan_en``. The tracker, the beam accumulator, the solvers and the SRAM
+enables are gated when idle.
+
+Test
+----
+
+Every flop but the synchronizers is a scan flop. The partition has four chains,
+0 to 2 on ``clk`` and 3 on ``ring_clk``. The top has twenty scan ports: index
+4p + c reaches chain c of ``u_polp``, 16 to 18 are the top's own ``clk`` chains
+and 19 its ``ring_clk`` chain. Chains do not mix clocks, are about equal in
+length within a clock, and are stitched by location after global placement.
+
+Budgets
+-------
+
+=====================  ==========================================================
+budget                 value
+=====================  ==========================================================
+snapshot interval      18 cycles per partition and per combined sample of a group
+tracker loop           36 cycles (54 with ``N_CMUL`` = 2) from compute start to written state
+cells                  about 25,000 per partition and 16,000 of the top's own
+SLVT                   at most 32% of cells per level, rev A at most 28%
+static IR drop         1.5% inside the partition and 1.5% in the top; 2.0 mW per 64x256 and 1.0 mW per 128x64 SRAM
+port delays            front end 40% in, fronthaul 45% out, ring 5.0 ns, scan 40% in and 45% out of 10 ns
+uncertainty            setup 30 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C, hold also at FF
+=====================  ==========================================================
