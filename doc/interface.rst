@@ -53,7 +53,8 @@ part in the low 16 bits. ``fe_first`` is high on beat 0, and the tags are taken
 from beat 0 only. A beat with ``fe_first`` high always starts a new snapshot and
 discards a snapshot that was not complete. A beat with ``fe_first`` low while no
 snapshot is being assembled is discarded. A complete snapshot with
-``fe_sb`` > 38 or ``fe_sym`` > 13 is discarded and counted in ``TAGERR``. The
+``fe_sb`` > 38 or ``fe_sym`` > 13 is discarded and counted in ``TAGERR``
+before any other rule sees it. The
 input accepts at most one snapshot per 18-cycle frame on average and holds two.
 
 After ``rst_n`` the partition drops complete snapshots until the first one whose

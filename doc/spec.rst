@@ -45,8 +45,10 @@ symbol. A carrier has 13 subbands of 8 PRB, the last one of 4 PRB, so a group
 has 39 subbands (0 to 38) and a subband run is 96 or 48 subcarriers. A snapshot
 is the eight column samples of one subcarrier of one symbol. Symbols are
 numbered 0 to 13 in the subframe, and the slot is the symbol's bit
-``sym >= 7``. A slot boundary is a change of that bit between consecutive
-runs.
+``sym >= 7``. A run is a sequence of consecutive snapshots with the same
+(``sym``, ``sb``); any change of either starts a new run. A slot boundary is a
+change of the slot bit between consecutive runs. In normal traffic every
+subband has one run a symbol.
 
 The required rate is 54.0 M snapshots/s per partition and 54.0 M combined
 samples/s per group. The partition takes one snapshot per frame of 18 cycles,
@@ -132,7 +134,7 @@ Pm = 2^11 + M:
    beta + P |y|^2 with 30 fractional bits.
 #. L = floor(log2 q), at least 29. Qm = floor(q / 2^(L - 15)).
 #. R = recip(Qm). r is R x 2^(15 - L).
-#. Z = Pm x R. n = floor(log2 Z), 25 or 26. Pm' = floor((Z + 2^(n - 12)) / 2^(n - 11));
+#. Z = Pm x R. n = floor(log2 Z), 24 to 26. Pm' = floor((Z + 2^(n - 12)) / 2^(n - 11));
    if Pm' = 2^12, then Pm' = 2^11 and n = n + 1. E' = E + n - L + 4.
    The new P (E_n, M_n) is P_min if E' < 0, P_max if E' > 31, and otherwise
    (E', Pm' - 2^11). Pm_n = 2^11 + M_n.
@@ -339,8 +341,13 @@ Solve. A subband's sum for the slot is final at the end of its first run in
 the slot's last symbol (6 or 13), and the solve is queued then. At a slot
 boundary every subband of the finished slot that was not yet solved is queued
 as well, in ascending order, an absent one too. The result goes to the weight
-SRAM's other bank, for use in the next slot. Solves never wait on the
-combiner. With a, c, b and exp as stored:
+SRAM's other bank, for use in the next slot. Every solve uses the rho taken at
+the start of the slot that it solves. Solves never wait on the combiner. The
+correlator holds the first pair of a slot until every solve of the slot before
+the previous one has read its sums, since the new slot clears and reuses that
+bank. A solve reads the stored sums when it runs, so a second run of a subband
+within the slot's last symbol may or may not be included; normal traffic has
+no such run. With a, c, b and exp as stored:
 
 #. k = 1 if c > a, else 0.
 #. If exp = 0 and a + c < 256, v = e_k (16384 on the diagonal, zero elsewhere).
