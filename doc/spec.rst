@@ -24,7 +24,7 @@ levels                         ``ulc_pol`` (instances ``u_pol0`` to ``u_pol3``),
 clocks                         ``clk`` core, ``ring_clk`` control ring
 resets                         ``rst_n`` core, ``ring_rst_n`` ring, both active low
 modes                          ``func``, ``shift`` (``scan_en`` = 1)
-sizing parameter               ``N_CMUL``, complex multipliers per partition (2 to 4)
+sizing parameter               ``N_CMUL``, complex multipliers per partition (2 to 4), set to 2
 bench figures                  ``FIGURE cycles_per_snapshot``, ``FIGURE cycles_per_sample``
 =============================  ====================================================
 
@@ -169,6 +169,11 @@ produced for every processed snapshot whatever ``N_CMUL`` is.
 Multiplier pool and issue table
 -------------------------------
 
+``N_CMUL`` is 2. The first synthesis of the partition gave 28,309 cells with
+three multipliers and 23,931 with two, against an estimate of 25,000, so two
+multipliers were chosen. The tracker then updates on every third processed
+snapshot with a loop budget of 54 cycles. The RTL keeps the tables for 3 and 4.
+
 Each ``ulc_cmul`` takes two 16-bit complex operands, an optional conjugate of
 the second, and returns the exact 33-bit product parts three cycles later. The
 pool issues at most ``N_CMUL`` operations a cycle from a static table indexed
@@ -211,8 +216,8 @@ cycle  pool issue         other steps
 33                        W'6-7, state register written
 =====  =================  ============================================
 
-The beam of the following frame issues at cycles 21 to 23 (frame offsets 3 to
-5), which the tracker leaves free.
+The beam of the following frame issues at cycles 21 to 23 (cycles 3 to 5 of
+that frame's own window), which the tracker leaves free.
 
 The state is written at the end of cycle 33 and read by the next tracked
 snapshot at cycle 36, a margin of two cycles. The pool is busy in 51 of 108
@@ -224,8 +229,8 @@ at 23, A3-6 at 24, A7 at 25, G0-3 at 27, G4-7 at 28, state written at the end
 of 31, a margin of four cycles.
 
 With ``N_CMUL`` = 2 (budget 54, every third snapshot tracked): Y at 0-3, beam
-at frame offsets 4-7, Q with V0 at 8, V1-V6 at 9-11, V7 with T at 12,
-reciprocal 19-25, Z with A0 at 26, A1-A6 at 27-29, A7 with G0 at 30, G1-G6 at
+at cycles 4-7 of every frame, Q with V0 at 8, V1-V6 at 9-11, V7 with T at 12,
+reciprocal 18-24, Z with A0 at 26, A1-A6 at 27-29, A7 with G0 at 30, G1-G6 at
 31-33, G7 at 34, state written at the end of 37, a margin of 16 cycles.
 
 The RTL asserts that every update writes its state within the budget after its
@@ -259,11 +264,13 @@ State handling. The working state of the current run lives in the current
 register, loaded at run start. A second register holds the previous run while
 its last update completes and is written back to the working SRAM. At run
 start the new subband is compared with both registers, and a register that
-holds it is used in place of the SRAM word. If that register has an update in
-flight, the run's first snapshot waits for the next frame start after the
-update is written. The same wait applies when the previous register is needed
-for a new write-back while it still has an update in flight. The results are
-therefore those of sequential processing in stream order.
+holds it is used in place of the SRAM word. The run's first snapshot waits for
+a later frame start only when it must freeze its beam weights from a register
+whose update is still in flight, or when a register with an update in flight
+would have to be written back or reloaded. Otherwise the run goes on from the
+register, and the pending update lands before the run's next tracked snapshot
+reads the state, by the loop budget. The results are therefore those of
+sequential processing in stream order.
 
 Freeze. A bit for each subband records whether its beam weights were frozen in
 the current slot. The bits clear at a slot boundary. On the first run of a

@@ -729,7 +729,7 @@ def generate(folder, names, n_cmul):
         build(case)
         case.finish()
         command = "python3 model/gen_cases.py --only %s" % name
-        if n_cmul != 3:
+        if n_cmul != 2:
             command += " --n-cmul %d" % n_cmul
         write_case(case, folder, command)
         outputs = sum(1 for kind, _ in case.expected if kind == 1)
@@ -740,7 +740,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the stimulus and expected files of the benches.")
     parser.add_argument("--out", default=DEFAULT_OUTPUT)
     parser.add_argument("--only", action="append", help="case name, may be repeated")
-    parser.add_argument("--n-cmul", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--n-cmul", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with --out")
     arguments = parser.parse_args()

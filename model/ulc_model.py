@@ -282,7 +282,7 @@ def earlier(tag, other):
 
 
 class PartitionModel:
-    def __init__(self, n_cmul=3):
+    def __init__(self, n_cmul=2):
         self.track_period = 3 if n_cmul == 2 else 2
         self.k_register = 5
         self.p0_register = 0x8000
@@ -437,7 +437,7 @@ class GroupModel:
 
 
 class TopModel:
-    def __init__(self, n_cmul=3):
+    def __init__(self, n_cmul=2):
         self.partitions = [PartitionModel(n_cmul) for _ in range(4)]
         self.groups = [GroupModel(), GroupModel()]
         self.rho_register = 3277
