@@ -6,7 +6,7 @@ module ulc_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  // no reset and no scan: stage1 may go metastable and feeds stage2 alone
+  // stage1 may go metastable, so it feeds stage2 alone and neither stage has a reset
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
