@@ -308,7 +308,7 @@ Top ``ulc_top``
 =================  ===========================================================
 unit               function
 =================  ===========================================================
-``ulc_bm_pipe``    two register stages with valid and ready for each partition's beam bus
+``ulc_bm_pipe``    two register stages with valid and ready for each partition's beam bus, one beam every two cycles
 ``ulc_align``      pairs the two polarization beams of a group, eight entries a side
 ``ulc_corr``       2x2 correlation per subband and slot, two 128x64 SRAMs
 ``ulc_solve``      regularized 2x2 MMSE solve, one per group
@@ -318,8 +318,10 @@ unit               function
 =================  ===========================================================
 
 Each group has one 16x16 complex multiplier, shared by the correlation (three
-operations a pair), the combiner (two) and the solver (ten a subband), and
-its own reciprocal. A group takes one pair every 18 cycles.
+operations a pair), the combiner (two) and the solver (eight a subband), and
+its own reciprocal. A group works in frames of 16 cycles and takes at most one
+pair a frame, so it keeps up with one pair every 18 cycles and catches up after
+the combiner has waited for weights at a slot boundary.
 
 Alignment. ``ulc_align`` holds eight beams of each polarization. When both
 heads are present and their tags are equal, the pair is passed on. When they
@@ -347,7 +349,8 @@ the next run of the same bank and subband, also when it follows at once.
 Solve. A subband's sum for the slot is final at the end of its first run in
 the slot's last symbol (6 or 13), and the solve is queued then. At a slot
 boundary every subband of the finished slot that was not yet solved is queued
-as well, in ascending order, an absent one too. The result goes to the weight
+as well, in ascending order, an absent one too. An absent subband has zero
+sums, and its result e0 is written without a solve. The result goes to the weight
 SRAM's other bank, for use in the next slot. Every solve uses the rho taken at
 the start of the slot that it solves. Solves never wait on the combiner. The
 correlator holds the first pair of a slot until every solve of the slot before
