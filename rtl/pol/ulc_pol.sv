@@ -82,6 +82,7 @@ module ulc_pol #(
 
   ulc_pol_in u_in (
     .clk         (clk),
+    .reset_pin_n (rst_n),
     .rst_sync_n  (rst_sync_n),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
@@ -151,6 +152,7 @@ module ulc_pol #(
 
   ulc_pol_state u_state (
     .clk         (clk),
+    .reset_pin_n (rst_n),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .init_write  (init_write),
@@ -178,6 +180,7 @@ module ulc_pol #(
     .N_CMUL(N_CMUL)
   ) u_track (
     .clk       (clk),
+    .reset_pin_n (rst_n),
     .core_rst_n(core_rst_n),
     .scan_en   (scan_en),
     .frame_go  (frame_go),
@@ -199,6 +202,7 @@ module ulc_pol #(
     .N_CMUL(N_CMUL)
   ) u_beam (
     .clk       (clk),
+    .reset_pin_n (rst_n),
     .rst_sync_n(rst_sync_n),
     .core_rst_n(core_rst_n),
     .scan_en   (scan_en),

@@ -4,6 +4,7 @@ module ulc_pol_beam
   parameter int N_CMUL = 3
 ) (
   input  logic                 clk,
+  input  logic                 reset_pin_n,  // assertions only, off until the first reset has acted
   input  logic                 rst_sync_n,
   input  logic                 core_rst_n,
   input  logic                 scan_en,
@@ -142,6 +143,6 @@ module ulc_pol_beam
   assign bm_sb = out_word[37:32];
   assign bm_sym = out_word[41:38];
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(push && out_valid && skid_valid && !pop));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(push && out_valid && skid_valid && !pop));
 
 endmodule

@@ -1,5 +1,6 @@
 module ulc_pol_in (
   input  logic         clk,
+  input  logic         reset_pin_n,  // assertions only, off until the first reset has acted
   input  logic         rst_sync_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -174,7 +175,7 @@ module ulc_pol_in (
   assign snap_sb = buffer_sb[read_slot];
   assign snap_sym = buffer_sym[read_slot];
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(beat && !beat_first && assembling && full[write_slot]));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(start_beat && full[write_slot]));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(beat && !beat_first && assembling && full[write_slot]));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(start_beat && full[write_slot]));
 
 endmodule

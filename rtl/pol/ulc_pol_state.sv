@@ -1,5 +1,6 @@
 module ulc_pol_state (
   input  logic         clk,
+  input  logic         reset_pin_n,  // assertions only, off until the first reset has acted
   input  logic         core_rst_n,
   input  logic         scan_en,
   input  logic         init_write,
@@ -236,9 +237,9 @@ module ulc_pol_state (
   assign track_p = word[track_index][255:240];
 
   // no update in flight is read for a freeze, written back, or started over
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(tracked_1 && busy != '0));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(write_back && busy[!current]));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(p_write && !busy[track_index]));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(load_1 && freeze_1 && !miss_1 && busy[swap_1 ? !current : current]));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(tracked_1 && busy != '0));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(write_back && busy[!current]));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(p_write && !busy[track_index]));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(load_1 && freeze_1 && !miss_1 && busy[swap_1 ? !current : current]));
 
 endmodule

@@ -4,6 +4,7 @@ module ulc_pol_track
   parameter int N_CMUL = 3
 ) (
   input  logic                  clk,
+  input  logic                  reset_pin_n,  // assertions only, off until the first reset has acted
   input  logic                  core_rst_n,
   input  logic                  scan_en,
   input  logic                  frame_go,
@@ -570,7 +571,7 @@ module ulc_pol_track
   assert property (@(posedge clk) op_cycle(N_CMUL, OpG, 0) + 3 > GShiftCycle && op_cycle(N_CMUL, OpA, 7) < op_cycle(N_CMUL, OpG, 7));
 
   // no update starts while another is in flight, and no slot is claimed twice
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(track_go && phase != '0));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (beam_claim & track_claim) == '0);
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) !(track_go && phase != '0));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || reset_pin_n !== 1'b1) (beam_claim & track_claim) == '0);
 
 endmodule

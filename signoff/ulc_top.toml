@@ -1,0 +1,25 @@
+include = "signoff/ulc_top.limits.toml"
+design = "designs/ulc_top.json"
+
+[files]
+synth = "build/flow/ulc_top/synth/netlist.v"
+def = "build/flow/ulc_top/final.def"
+gds = "build/flow/ulc_top/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ulc_top.sdc"]
+vars = { ulc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ulc_top.sdc"]
+vars = { ulc_mode = "shift" }
