@@ -59,8 +59,10 @@
       "+case=slots +seed=2 +gap=20 +stall=20",
       "+case=silent_then_full +seed=3 +gap=10 +long_gap=5 +stall=30",
       "+case=muted_column +seed=4 +sweep_step=13",
+      "+case=muted_column +seed=11 +sweep_step=13 +sweep_start=6 +gap=10",
       "+case=full_zero +seed=5 +stall=10 +long_stall=400",
       "+case=reset_mid +seed=6 +gap=25 +stall=25 +reset_delay=40 +reset_hold=3000",
+      "+case=reset_mid +seed=10 +sweep_step=23 +sweep_start=5 +stall=15",
       "+case=reset_mid +seed=7 +settings_first +verilator+rand+reset+2 +verilator+seed+7",
       "+case=ring_mid +seed=8 +ring_resets=12 +registers +gap=10 +stall=10",
       "+case=ring_mid +seed=9 +ring_resets=100 +sweep_step=1 +ring_reset_gap=60"

@@ -71,6 +71,7 @@
       "+case=delayed_pol +seed=5 +delay_stream=2 +delay=600 +long_stall=500",
       "+case=ring_mid +seed=6 +ring_resets=16 +registers +gap=10 +stall=10",
       "+case=reset +seed=7 +reset_delay=30 +gap=20 +stall=20 +reset_hold=3000",
+      "+case=reset +seed=10 +sweep_step=41 +sweep_start=9 +stall=10",
       "+case=reset +seed=8 +settings_first +verilator+rand+reset+2 +verilator+seed+8",
       "+case=skew_reset +seed=9 +ring_resets=40 +sweep_step=3 +ring_reset_gap=100"
     ]

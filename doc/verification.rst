@@ -162,3 +162,275 @@ case                        stimulus                                            
 The generator prints the P trajectory of the silent subband of
 ``pol_silent_then_full`` and fails if a silent update at k = 10 leaves P
 unchanged. The 28 files of the fourteen cases take about 3.3 MB.
+
+Testbenches
+-----------
+
+The partition bench ``ulc_pol_tb`` and the top bench ``ulc_top_tb`` replay the
+case files against one instance of the design, named ``dut``, with its
+parameters at their defaults. Both connect the design to a common core, which
+was written from the interface specification and does not look inside the
+design.
+
+=======================  =============================================================
+file                     contents
+=======================  =============================================================
+tb/ulc_pol_tb.sv         ``ulc_pol`` and the core, with one stream and one output
+tb/ulc_top_tb.sv         ``ulc_top`` and the core, with four streams and two outputs
+tb/ulc_tb_core.sv        case files, clocks, resets, streams, back-pressure, checks and watchdog
+tb/ulc_tb_source.sv      one front-end stream, four beats a snapshot
+tb/ulc_tb_ring.sv        ring master and the monitor of ``ring_out``
+tb/ulc_tb_pkg.sv         register addresses and reset values, failure report, random source
+=======================  =============================================================
+
+Operation
+~~~~~~~~~
+
+A run reads ``pol_NAME`` or ``top_NAME`` from tests/cases/ for ``+case=NAME``
+and fails if either file is missing or has no end record. ``clk`` runs at
+``+period_ns`` (1.01725 ns by default) and ``ring_clk`` at 10 ns, with a phase
+offset that moves with the seed. Inputs change at the falling edge of their
+clock, and outputs are sampled a quarter period later, so that no check depends
+on the order of events at a rising edge.
+
+Each stream sends its own records in file order and stops at every barrier
+until the bench has carried out the barrier record. A beat is held until it is
+taken. Gaps between beats and the ready of each output are drawn from a random
+source seeded by ``+seed``, which gives the same sequence in both simulators.
+Beats 1 to 3 carry random tags and idle cycles carry random data, since only
+the tags of beat 0 may count.
+
+Every transfer on an output is compared with the next expected record of its
+group. A reset ends a segment: transfers up to the second ``clk`` edge after
+``rst_n`` falls are compared with the old segment, so its outputs must be a
+prefix of the expected ones, and the new segment starts from its first record.
+A kind 6 record is read after the outputs have been quiet for 300 ``clk``
+cycles (1,000 at the top). Status registers are read again for up to 3 us until
+they match, because their ring copy is refreshed from the core. At the end
+record the bench waits for every output of the last segment, reads bit 0 of
+``STATUS`` of every node as 1 and prints ``BENCH PASS``. A failure prints
+``BENCH FAIL`` with the reason, raises ``$error`` and ends the run. The
+watchdog fails a run that makes no progress for 20,000 ``clk`` cycles or runs
+past 3 ms of simulated time.
+
+Resets
+~~~~~~
+
+Both resets are asserted at time 0. The bench releases ``ring_rst_n`` after its
+minimum of 4 ``ring_clk`` cycles and ``rst_n`` after its minimum of 8 ``clk``
+cycles, unless the first reset record asks for settings other than the reset
+values, which are then written while ``rst_n`` is still low.
+
+A reset record in the stimulus is applied at a falling ``clk`` edge once every
+stream has sent its earlier records, after a random 0 to ``+reset_delay``
+cycles, while beams and samples may still be in flight. ``ring_rst_n`` goes low with ``rst_n`` when bit 36 is set. The ring is
+released after its minimum with a write frame in the first ring cycle after
+the release, which must be dropped, and the written register must read its
+reset value after the top node's holdoff. The settings of the record are then
+written wherever they differ from what the ring holds, and read back, and
+``rst_n`` is released after ``+reset_hold`` cycles (8 by default) or once the
+writes are done. The next beat of each stream is offered in the first ``clk``
+cycle after the release, and an ``ID`` read is sent in the first ring cycle
+after it.
+
+With ``+settings_first`` the settings of a reset of ``rst_n`` alone are
+written while the streams send their last 8 records before it (64 at the top,
+which needs nine frames), so that the reset still finds traffic in flight and
+lasts only its minimum. This changes no output of the old segment, because P0
+is used by the next initialization only and a new k or rho reaches the outputs
+one slot after the slot boundary at which it applies. A record that also
+resets the ring needs its settings written after the ring reset, so it runs at
+the ``rst_n`` minimum only when it asks for the reset values.
+
+``+sweep_step=S`` writes ``P0`` before every reset record after the first and
+asserts the reset ``+sweep_start`` + S x (n - 2) ``clk`` cycles after the last
+byte of that write, for the n-th reset. The resets of a run thus fall at
+different cycles of the settings transfer between ``ring_clk`` and ``clk``.
+
+``+ring_resets=N`` adds N resets of ``ring_rst_n`` alone in mid-traffic, each
+at its minimum. Each one rewrites ``KEXP`` (``RHO`` at the top, every second
+time) with the value that the core already uses and asserts ``ring_rst_n`` a
+number of ``clk`` cycles after the last byte of that write, which grows by
+``+sweep_step`` (7 by default) modulo ``+sweep_span`` (100 by default). It then
+checks the dropped frame and the reset values as above. The core must keep its
+copy of the settings, so the expected data stay valid, and a core that took a
+reset value shows it in the outputs after the next slot boundary. The ring
+registers are written back from the model's settings before any later record
+reads or needs them.
+
+In ``top_skew_reset`` and ``top_reset`` one polarization runs further ahead of
+the other before a reset than the aligner and the partition can hold, so its
+stream stalls. When no beat has been taken and no output has been valid for
+2,000 cycles, the top bench stops sending the records before the reset and
+applies it. The log names the stream. This is allowed because only a prefix of
+the old segment is checked, and the partition bench never does it.
+
+Checks
+~~~~~~
+
+=================================================  ================================================
+check                                              rule
+=================================================  ================================================
+tags and data of every output, in order a group    model results, prefix rule at a reset
+no output beyond a segment, all of the last one    prefix rule, end of the case
+valid held and output stable until taken           handshakes
+ready and valid steady while inputs change         ready and valid outputs come from registers
+``fe_ready`` and output valid low from the         resets
+second ``clk`` edge after ``rst_n`` falls until
+``fe_ready`` rises
+``fe_ready`` not before the ring has left reset,   resets, initialization of 64 SRAM words
+at least 64 and at most 200 ``clk`` cycles
+(300 at the top) after the later release
+``STATUS`` bit 0 is 0 at the end of a ``rst_n``    ``STATUS``
+of at least 2,000 cycles and 1 at the end
+every frame back after 1 ``ring_clk`` cycle (6     control ring
+at the top), hop count less the nodes passed,
+acknowledge from the addressed node only, read
+data, write data unchanged
+no frame on ``ring_out`` that was not sent, and    ring reset, frames in reset or holdoff dropped
+``ring_out`` 0 during a ring reset
+register map with ``+registers``: ``ID``, reset    register tables, frames without gaps, a frame
+values, writes to read-only and unused             cut short
+addresses, clamps of ``KEXP`` and ``RHO``,
+``P0``, a hop past the last node, two frames
+without a gap, a write cut short by a new frame
+settings read back during ``rst_n``                the ring keeps running in a core reset
+steady-state rate with ``+throughput``: at most    throughput
+18.0 ``clk`` cycles an output (the slower group)
+=================================================  ================================================
+
+Plusargs
+~~~~~~~~
+
+========================  ========================================================
+plusarg                   effect
+========================  ========================================================
+``+case=NAME``            case to replay (required)
+``+period_ns=X``          ``clk`` period, 1.01725 by default
+``+seed=N``               pacing, ring phase and reset placement
+``+gap=P``                P percent of beats follow 1 to 3 idle cycles
+``+long_gap=P``           P percent of snapshots follow 20 to 199 idle cycles
+``+stall=P``              ready of each output low in P percent of cycles
+``+long_stall=N``         ready low for N/2 to N cycles, on average every 4N cycles
+``+delay_stream=S``       stream S starts ``+delay=N`` cycles late after each barrier
+``+reset_hold=N``         ``rst_n`` low for at least N ``clk`` cycles
+``+reset_delay=N``        a reset record waits 0 to N cycles after its barrier
+``+settings_first``       settings written before ``rst_n`` falls
+``+sweep_step=S``         reset placement behind a settings write, see above
+``+ring_resets=N``        ring resets alone, ``+ring_reset_gap`` (300) cycles apart on average
+``+registers``            register map checked during the first reset
+``+throughput``           measure and print the figure
+``+cases=DIR``            folder of the case files, tests/cases by default
+========================  ========================================================
+
+Runs
+~~~~
+
+Each run below is one plusargs entry of the sign-off configuration, which adds
+``+period_ns``. The numbers in the last column are those of the findings in
+the design review.
+
+Partition, ``ulc_pol_tb``:
+
+==================  ====================================================  ========================================  ==========================
+run                 plusargs                                              what it does                              covers
+==================  ====================================================  ========================================  ==========================
+workload            ``+case=workload +throughput``                        full rate, no back-pressure, measures     throughput, power, 17
+                                                                          ``FIGURE cycles_per_snapshot``
+slots               ``+case=slots +seed=2 +gap=20 +stall=20``             runs of one and repeated subbands under   4, 17, 19
+                                                                          random pacing
+silent_then_full    ``+case=silent_then_full +seed=3 +gap=10``            P range and k limit with long input gaps  2, 16
+                    ``+long_gap=5 +stall=30``
+muted_column        ``+case=muted_column +seed=4 +sweep_step=13``         seven ``rst_n`` resets at 8 cycles, 0 to  18, 10, reset sweep
+                                                                          78 cycles behind a settings write
+muted_column_shift  ``+case=muted_column +seed=11 +sweep_step=13``        as muted_column, 6 to 84 cycles behind    18, 10, reset sweep
+                    ``+sweep_start=6 +gap=10``                            the write, with input gaps
+full_zero           ``+case=full_zero +seed=5 +stall=10``                 saturation under long ``bm_ready``        11, output skid buffer
+                    ``+long_stall=400``                                   back-pressure
+reset_mid           ``+case=reset_mid +seed=6 +gap=25 +stall=25``         resets at random points in mid-traffic,   8, 10, 15, ``STATUS``
+                    ``+reset_delay=40 +reset_hold=3000``                  ``STATUS`` read during a long ``rst_n``
+reset_sweep         ``+case=reset_mid +seed=10 +sweep_step=23``           resets alone and together 5 to 74 cycles  10, reset sweep
+                    ``+sweep_start=5 +stall=15``                          behind a settings write
+reset_random        ``+case=reset_mid +seed=7 +settings_first``           resets at their minimum from a random     8, 15, random start
+                    ``+verilator+rand+reset+2 +verilator+seed+7``         start (in the simulator a random
+                                                                          two-state start of ``ulc_pol``)
+ring_mid            ``+case=ring_mid +seed=8 +ring_resets=12``            k changed over the ring, ``TAGERR``,      9, 10, register map
+                    ``+registers +gap=10 +stall=10``                      partial snapshots, register map, ring
+                                                                          resets alone
+ring_sweep          ``+case=ring_mid +seed=9 +ring_resets=100``           ``ring_rst_n`` alone in each of 100       9, 10, crossing sweep
+                    ``+sweep_step=1 +ring_reset_gap=60``                  cycles behind a settings write
+==================  ====================================================  ========================================  ==========================
+
+Top, ``ulc_top_tb``:
+
+==================  ====================================================  ========================================  ==========================
+run                 plusargs                                              what it does                              covers
+==================  ====================================================  ========================================  ==========================
+workload            ``+case=workload +throughput``                        full rate on four streams, measures       throughput, power, 12
+                                                                          ``FIGURE cycles_per_sample``
+first_slot          ``+case=first_slot +seed=2 +gap=10 +stall=10``        first slots in both banks, absent         1
+                                                                          subbands
+solver_corners      ``+case=solver_corners +seed=3 +gap=5 +stall=20``     solver clamps and floor, full-scale slot  3, 12
+skew_reset          ``+case=skew_reset +seed=4 +gap=15 +stall=15``        reset at the subframe wrap, unequal       5, 14, ``MISMATCH``
+                                                                          tags, ``MISMATCH0`` and ``MISMATCH1``
+delayed_pol         ``+case=delayed_pol +seed=5 +delay_stream=2``         aligner back-pressure and combiner wait   1, 5
+                    ``+delay=600 +long_stall=500``                        under long ``fh`` back-pressure
+ring_mid            ``+case=ring_mid +seed=6 +ring_resets=16``            rho and k over the ring through the       9, 10, register map
+                    ``+registers +gap=10 +stall=10``                      hops, register map, ring resets alone
+reset               ``+case=reset +seed=7 +reset_delay=30 +gap=20``       ``rst_n`` alone and both resets in        1, 5, 8, 9, 15, ``STATUS``
+                    ``+stall=20 +reset_hold=3000``                        mid-traffic, ``STATUS`` during a long
+                                                                          ``rst_n``
+reset_sweep         ``+case=reset +seed=10 +sweep_step=41``               ``rst_n`` alone at 8 cycles, 9 cycles     10, reset sweep
+                    ``+sweep_start=9 +stall=10``                          behind a settings write
+reset_random        ``+case=reset +seed=8 +settings_first``               resets at their minimum from a random     8, 15, random start
+                    ``+verilator+rand+reset+2 +verilator+seed+8``         start
+ring_sweep          ``+case=skew_reset +seed=9 +ring_resets=40``          ``ring_rst_n`` alone every third cycle    9, 10, crossing sweep
+                    ``+sweep_step=3 +ring_reset_gap=100``                 behind a ``KEXP`` or ``RHO`` write
+==================  ====================================================  ========================================  ==========================
+
+``make bench-pol`` and ``make bench-top`` run these in the simulator, ``make
+bench-pol-verilator`` and ``make bench-top-verilator`` in Verilator, and
+``make -j4 bench`` all of them. Logs and a result line for each run are
+written under build/bench/.
+
+Results
+~~~~~~~
+
+Every run below passed in Verilator and in the simulator against the RTL and
+case files of this revision, run one at a time with ``make bench``. Times are
+wall-clock seconds for each run, without the Verilator build of about a
+minute and a half a bench. The Verilator runs take 3.8 s for the partition and
+11.2 s for the top, 15.0 s together. Both workloads measure 18.000 cycles an
+output.
+
+==========  ===================  ==========  ==========  =======
+bench       run                  Verilator   simulator   result
+==========  ===================  ==========  ==========  =======
+partition   workload             0.49        0.32        pass
+partition   slots                0.21        0.23        pass
+partition   silent_then_full     0.50        0.32        pass
+partition   muted_column         0.33        0.32        pass
+partition   muted_column_shift   0.22        0.30        pass
+partition   full_zero            0.15        0.22        pass
+partition   reset_mid            0.45        0.41        pass
+partition   reset_sweep          0.41        0.23        pass
+partition   reset_random         0.45        0.21        pass
+partition   ring_mid             0.16        0.28        pass
+partition   ring_sweep           0.47        0.30        pass
+top         workload             1.08        0.48        pass
+top         first_slot           1.09        0.45        pass
+top         solver_corners       1.67        0.58        pass
+top         skew_reset           1.13        0.42        pass
+top         delayed_pol          0.61        0.32        pass
+top         ring_mid             1.28        0.57        pass
+top         reset                1.24        0.47        pass
+top         reset_sweep          0.97        0.41        pass
+top         reset_random         1.02        0.51        pass
+top         ring_sweep           1.11        0.50        pass
+==========  ===================  ==========  ==========  =======
+
+The benches were also seen to fail on bad inputs made by hand and not kept.
+Both failed on an expected record with one data bit inverted (in
+``pol_slots`` and ``top_first_slot``), and the partition bench on a register
+check with a wrong ``TAGERR``, on a stimulus file without its end record and on
+a missing case file. Every one ended in ``BENCH FAIL`` in both simulators.

@@ -23,3 +23,9 @@ vars = { ulc_mode = "func" }
 name = "shift"
 sdc = ["flow/sdc/ulc_top.sdc"]
 vars = { ulc_mode = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low and functional mode holds scan_en low"

@@ -81,6 +81,7 @@ module ulc_tb_core (
   bit ring_side_done = 1;
   int released = 0;
   int stream_position [4] = '{-1, -1, -1, -1};
+  int stream_cursor [4] = '{0, 0, 0, 0};
   int reset_number = 0;
   int ring_resets_done = 0;
   longint clk_cycle = 0;
@@ -126,7 +127,7 @@ module ulc_tb_core (
     end
   end
 
-  // Outputs are sampled a quarter period after the falling edge, where every signal has
+  // outputs are sampled a quarter period after the falling edge, where every signal has
   // settled, so that no check depends on the order of events at the rising edge.
   logic sample_clk = 1'b0;
   initial begin
@@ -539,7 +540,7 @@ module ulc_tb_core (
     end
   endtask
 
-  // Rewrite a setting with the value the core already uses and place ring_rst_n in its
+  // rewrite a setting with the value the core already uses and place ring_rst_n in its
   // crossing, so that the data show it if the core takes a reset value.
   task automatic ring_reset_alone(int index);
     int hop;
@@ -569,6 +570,25 @@ module ulc_tb_core (
       if (allow_cut && top && input_idle > 2000 && output_idle > 2000) begin
         cut = 1;
         return;
+      end
+    end
+  endtask
+
+  // every stream within a few records of the barrier, or stalled
+  task automatic wait_near(input int index, input int records);
+    int left;
+    bit near;
+    near = 0;
+    while (!near && !(top && input_idle > 2000 && output_idle > 2000)) begin
+      @(negedge clk);
+      near = 1;
+      for (int s = 0; s < stream_total; s++) begin
+        left = 0;
+        for (int i = stream_cursor[s] + 1; i < index && left <= records; i++)
+          if (stimulus_stream(i) == s && !is_barrier(i))
+            left++;
+        if (left > records && stream_position[s] != index)
+          near = 0;
       end
     end
   endtask
@@ -617,8 +637,17 @@ module ulc_tb_core (
       asserted = 0.0;
       u_ring.lock();
     end else begin
+      // settings written ahead change no output of the old segment, because P0 is used by
+      // the next initialization and k and rho reach the outputs one slot after they apply.
+      // the top needs nine frames, so it starts further ahead.
+      if (settings_first && sweep_step == 0 && !both) begin
+        wait_near(index, top ? 64 : 8);
+        u_ring.lock();
+        write_settings(p0, kexp, rho, 0);
+      end
       wait_barrier(index, 1, cut);
-      u_ring.lock();
+      if (!(settings_first && sweep_step == 0 && !both))
+        u_ring.lock();
       if (cut) begin
         abort_streams = 1;
         for (int s = 0; s < stream_total; s++)
@@ -631,8 +660,6 @@ module ulc_tb_core (
         repeat (offset)
           @(negedge clk);
       end else begin
-        if (settings_first && !both)
-          write_settings(p0, kexp, rho, 0);
         if (reset_delay > 0)
           repeat (draw(reset_delay + 1))
             @(negedge clk);
@@ -878,6 +905,7 @@ module ulc_tb_core (
         forever begin
           while (!is_barrier(position)) begin
             if (stimulus_stream(position) == s) begin
+              stream_cursor[s] = position;
               kind = stimulus_kind(position);
               if (!abort_streams)
                 u_source.snapshot(stimulus[position][255:0], stimulus[position][267:262],

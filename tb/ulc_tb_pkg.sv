@@ -19,7 +19,7 @@ package ulc_tb_pkg;
 
   int errors = 0;
 
-  // Print the verdict before $error, because Verilator stops inside $error.
+  // print the verdict before $error, because Verilator stops inside $error.
   function automatic void fail(string message);
     errors++;
     if (errors == 1) begin
