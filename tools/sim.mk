@@ -1,8 +1,4 @@
-# testbench runs in poppy and in Verilator
-#   make bench-pol bench-top                    poppy
-#   make bench-pol-verilator bench-top-verilator
-#   make -j4 bench                              all four, at most four runs at a time
-# Each run leaves its log and a result line under build/bench/LEVEL/SIMULATOR/.
+# testbench runs in poppy and in Verilator, each with its log and result line under build/bench/
 
 SIM_TOOL ?= poppy
 VERILATOR ?= verilator
@@ -14,11 +10,12 @@ BENCH_COMMON := tb/ulc_tb_pkg.sv tb/ulc_tb_ring.sv tb/ulc_tb_source.sv tb/ulc_tb
 bench_files = -f rtl/ulc_$(1)_sim.f $(BENCH_COMMON) tb/ulc_$(1)_tb.sv
 
 # runs, as the plusargs of each (the sign-off configuration lists the same)
-pol_runs := workload slots silent_then_full muted_column full_zero reset_mid reset_sweep reset_random ring_mid ring_sweep
+pol_runs := workload slots silent_then_full muted_column muted_column_shift full_zero reset_mid reset_sweep reset_random ring_mid ring_sweep
 pol_workload := +case=workload +throughput
 pol_slots := +case=slots +seed=2 +gap=20 +stall=20
 pol_silent_then_full := +case=silent_then_full +seed=3 +gap=10 +long_gap=5 +stall=30
 pol_muted_column := +case=muted_column +seed=4 +sweep_step=13
+pol_muted_column_shift := +case=muted_column +seed=11 +sweep_step=13 +sweep_start=6 +gap=10
 pol_full_zero := +case=full_zero +seed=5 +stall=10 +long_stall=400
 pol_reset_mid := +case=reset_mid +seed=6 +gap=25 +stall=25 +reset_delay=40 +reset_hold=3000
 pol_reset_sweep := +case=reset_mid +seed=10 +sweep_step=23 +sweep_start=5 +stall=15
@@ -38,11 +35,11 @@ top_reset_sweep := +case=reset +seed=10 +sweep_step=41 +sweep_start=9 +stall=10
 top_reset_random := +case=reset +seed=8 +settings_first +verilator+rand+reset+2 +verilator+seed+8
 top_ring_sweep := +case=skew_reset +seed=9 +ring_resets=40 +sweep_step=3 +ring_reset_gap=100
 
-# A run that asks Verilator for a random start gets the same from poppy, for the design only.
+# a run that asks Verilator for a random start gets one from poppy too, for the design only
 bench_random = $(if $(findstring rand+reset,$(2)),--two-state=random:$(patsubst +seed=%,%,$(filter +seed=%,$(2))) --two-state-module ulc_$(1))
 
-# $(call bench_record,command,log stem): runs one bench, times it and writes the result line.
-# A run passes when it exits 0 and its last line, past the simulators' own closing notes, is BENCH PASS.
+# $(call bench_record,command,log stem)
+# a run passes when it exits 0 and its last line, past the simulators' own closing notes, is BENCH PASS
 define bench_record
 @start=$$(date +%s.%N); \
 $(1) > $(2).log 2>&1; status=$$?; \
