@@ -25,3 +25,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low and functional mode holds scan_en low"
+
+# front end, north edge: the top's 40% and 45% plus the top's port buffer and wire (doc/constraints.rst)
+[[timing.port]]
+name = ["fe_*"]
+modes = ["func"]
+input_pct = [0.0, 42.4]
+output_pct = [0.0, 47.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# beam bus, south edge, registered at both ends
+[[timing.port]]
+name = ["bm_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# control ring, east and west edges
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# scan, reset and every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0

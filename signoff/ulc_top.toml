@@ -14,6 +14,11 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "ulc_pol"
+lef = "build/flow/ulc_pol/abstract/ulc_pol.lef"
+lib = { slow = "build/flow/ulc_pol/abstract/ulc_pol_slow.lib", typical = "build/flow/ulc_pol/abstract/ulc_pol_typical.lib", fast = "build/flow/ulc_pol/abstract/ulc_pol_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ulc_top.sdc"]

@@ -1,0 +1,202 @@
+Physical flow
+=============
+
+The block is laid out as one partition, ``ulc_pol``, hardened once and placed
+four times in the top, ``ulc_top``. Each level runs the same stages under make:
+synthesis, floorplan, power grid, scan flop swap and global placement with scan
+stitching. The stage scripts are in ``flow/scripts``, the settings of each level
+in ``flow/config/LEVEL.tcl`` (grouped by stage) and the constraints in
+``flow/sdc`` (see doc/constraints.rst). The tools that run each stage are named
+in ``tools/README.rst``. Results go to ``build/flow/LEVEL``, with an ``.odb``
+and a ``.def`` after every layout stage.
+
+Make targets
+------------
+
+=======================  ================================================================
+target                   result
+=======================  ================================================================
+``synth-pol``            ``synth/netlist.v``, mapped to the slow corner, LVT, RVT and SLVT
+``floorplan-pol``        ``2_1_floorplan``, ``2_2_pdn`` and ``2_3_scan`` (scan flops swapped)
+``place-pol``            ``3_1_stitch`` and ``3_2_place``, with ``3_2_place.v`` and reports
+``abstract-pol``         ``abstract/ulc_pol.lef``, ``ulc_pol_slow.lib``, ``ulc_pol_fast.lib``
+``equiv-pol``          proof of ``3_2_place.v`` against the RTL
+``check-floorplan-pol``  the placed partition against the floorplan and scan targets
+``synth-top`` ...        the same stages for the top, which reads the partition's abstract
+=======================  ================================================================
+
+A stage runs again only when the content of its inputs changes. Each stage keeps
+a file of SHA-256 sums of its inputs (the RTL and file list, scripts, settings,
+constraints and the sums of the stage before) and rewrites it only when a sum
+differs, so a new date alone starts nothing. ``NUM_THREADS`` (8 by default)
+sets the threads of every tool.
+
+Partition floorplan
+-------------------
+
+The outline follows from the synthesized netlist. ``flow/scripts/outline.py``
+adds up the LEF area of every cell, with each flop that the scan step will swap
+counted at the size of its scan twin, and the two SRAMs. The core is that area
+over 52%, 0.86 times as tall as it is wide, rounded up to whole sites and rows,
+and the die adds 1.08 um on each side for the pins.
+
+=================================  ==================
+quantity                           value
+=================================  ==================
+cells after the scan swap          22,070, 3,528 um2
+SRAMs, 2 x 33.25 x 46.8 um         3,112 um2
+core at 52%                        121.88 x 105.03 um
+die                                124.04 x 107.19 um
+=================================  ==================
+
+The figures are those of the RTL at the time of writing, and move with it.
+
+The two ``fakeram7_64x256`` are found by their master name and stand on the
+core's west and east edges, centred in height. All their pins are on the left
+edge, so the west one is mirrored (MY) and the east one is not, and both pin
+faces look at the datapath between them. Rows stop 1.08 um from each SRAM. A
+4.32 um strip beside each pin face is held to 40% density during global
+placement, to leave room for the hold buffers of the SRAM inputs, and is
+cleared before legalization, which would treat it as a hard blockage.
+
+Taps are placed every 25 um by the tap command. Rows narrower than 14 um that
+it leaves without a tap get one at each end from ``short_rows.tcl``.
+
+Partition pins
+--------------
+
+``flow/scripts/pins.py`` writes the pin order with a place for every pin, and
+the floorplan stage places them. North and south pins are on M5, east and west
+pins on M4.
+
+======  =================================================  ==================================================
+edge    pins                                               placement
+======  =================================================  ==================================================
+north   ``fe_data``, ``fe_valid``, ``fe_first``,            spread over the datapath between the SRAMs
+        ``fe_sb``, ``fe_sym``, ``fe_ready``
+south   ``bm_*``, ``clk``, ``rst_n``, ``ring_clk``,         beam bus west of ``clk``, which is at the centre,
+        ``ring_rst_n``, ``scan_en``, ``scan_in``,           test, ring clock and reset pins east of it
+        ``scan_out``
+east    ``ring_in``, ``ring_in_sof``                        under the SRAM
+west    ``ring_out``, ``ring_out_sof``                      at the same heights as the east pins
+======  =================================================  ==================================================
+
+The ring flows from east to west, so equal heights on both sides make each
+hop a straight wire across one channel of the top.
+
+Power grid
+----------
+
+The partition has rails on M1 and M2, straps of 0.12 um on M5 and 0.288 um on
+M6 at a pitch of 5.4 um, and its supply pins on the M6 straps. Each SRAM's
+supplies are M4 bars, reached by M5 straps over the macro. The top adds M7
+straps of 0.544 um at a pitch of 10.8 um over the whole strip. They are its
+supply pins, and they join each partition's M6 straps through a macro grid.
+Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um to keep the cut
+spacing rule. The stage stops if a supply pin is left without a net or a grid
+fails ``check_power_grid``, and placement checks again after repair.
+
+Scan
+----
+
+After the power grid, every ``DFFHQN`` flop becomes the ``SDFH`` flop of the
+same drive and threshold (``DFFLQN`` becomes ``SDFL``), with ``SE`` on
+``scan_en``. ``DFFHQx4`` has no scan twin, so synthesis does not use it. Flops
+inside ``ulc_sync`` instances stay plain, which synthesis keeps as a module of
+its own for that reason, and so no chain can end on a synchronizer stage.
+
+After a first global placement the flops of each clock are split into vertical
+stripes of equal count, one a chain, and walked in rows of 2 um, turning at each
+row. Each chain is turned so that it ends at the flop nearest its ``scan_out``
+pin, because that path is timed in ``func``. ``SDFH`` has only ``QN``, so each
+stage inverts, which shifting does not mind.
+
+=========  ================================  ================================
+level      ``clk``                           ``ring_clk``
+=========  ================================  ================================
+partition  3 chains, ports 0 to 2            1 chain, port 3
+top        3 chains, ports 16 to 18          1 chain, port 19
+=========  ================================  ================================
+
+Top ports 4p to 4p+3 are the chains of partition ``u_polp``.
+
+Placement
+---------
+
+Placement runs with the slow and fast corners loaded and the clock wires
+estimated on M5. After the stitch, a timing-driven global placement starts from
+the first one, then the design rules and setup are repaired against 969.69 ps
+and the cells are legalized. Setup repair runs twice, first aiming 20 ps past
+the period and then at it, which left the top's worst path 90 ps better than
+one pass on one version of the RTL. Repair may use SLVT cells, and afterwards the SLVT
+cells with the most slack go back to LVT until they are at most 27% of the
+cells, below rev A's limit of 28%. The stage reports slack at 969.69 ps and at
+1017.25 ps for both corners, the 20 worst paths with their depth in cells, the
+cell counts by threshold and the utilization. It stops on a macro outside the
+die, off the placement grid or overlapping another, and on any finding of
+``check_setup``.
+
+Top floorplan
+-------------
+
+The top is a strip with the four partitions in a row along its north edge,
+``u_pol0`` at the west end, 8.64 um apart. The channels have no rows and carry
+wires only. Twelve rows (3.24 um) above the partitions hold the ``fe*`` port
+buffers, and a band of 25.92 um below them holds the top's logic and its six
+``fakeram7_128x64``. Each group's three SRAMs stand on the core's south edge
+under the partition column that the group sits under, group 0 under ``u_pol1``
+and group 1 under ``u_pol2``, 15.12 um apart. The first is mirrored so that the
+pin faces of the first two look at each other, and the third faces the logic
+between it and the second.
+
+==================================  ===============================================
+quantity                            value
+==================================  ===============================================
+core width                          4 x 124.04 + 3 x 8.64 = 522.07 um
+core height                         3.24 + 107.19 + 25.92 = 136.35 um
+die                                 524.23 x 138.51 um, 3.78 to 1
+rows outside the partitions         15,224 um2
+top's own cells and SRAMs           4,726 + 2,167 um2, 45% of the rows
+==================================  ===============================================
+
+The ``fe*`` pins stand straight over the matching partition pins, read from
+the partition's abstract LEF. ``fh0_*`` and ``fh1_*`` are on the south edge
+under their groups, ``clk`` and ``rst_n`` at its centre, and the ring, scan and
+scan enable pins on the east edge beside the band. The top routes M2 to M7.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed level and its settings to the
+targets: utilization at the partition's floorplan within 3 points of 52%, no
+row or cell within an SRAM's 1.08 um keep-out, every pin on its edge, SRAM pin
+faces turned to their centre, the chain count per clock with lengths within
+10% of each other and every scan flop in a chain, no layer above M6 in the
+partition or M7 in the top, channels of at most 10 um and a strip between 3.5
+and 4.5 times as long as it is tall. ``tests/test_check_floorplan.py`` runs it
+on ``tests/cases/floorplan_bad`` and expects it to fail.
+
+Results
+-------
+
+Global placement, slow corner, from ``make place-pol place-top`` on the RTL of
+the time of writing, with ideal clocks.
+
+==========================  ==============  ==============
+figure                      ``ulc_pol``     ``ulc_top``
+==========================  ==============  ==============
+cells after synthesis       22,072          30,166 own
+cells after placement       24,497          33,716
+setup WNS at 969.69 ps      26.9 ps         -69.6 ps
+setup TNS at 969.69 ps      0               -1,399 ps
+setup WNS at 1017.25 ps     66.1 ps         -22.1 ps
+SLVT share                  14.5%           7.8%
+utilization                 53.9%           (partitions as macros)
+equivalence with the RTL    equivalent      not proved
+==========================  ==============  ==============
+
+The top's worst paths at 969.69 ps are inside its two complex multipliers
+(``u_group*.u_cmul``), 14 to 17 cells deep through RVT full adders, and the
+repair stops there although SLVT is far under its cap. The same module meets
+timing inside the partition. This document covers the flow up to global
+placement.

@@ -1,0 +1,107 @@
+# mode and period
+if {![info exists ulc_mode]} {
+    set ulc_mode func
+    if {[info exists ::env(SIGNOFF_MODE)]} { set ulc_mode $::env(SIGNOFF_MODE) }
+}
+if {$ulc_mode ni {func shift}} { error "ulc_top.sdc: unknown mode $ulc_mode" }
+set clk_period [expr {$ulc_mode eq "func" ? 1017.25 : 10000.0}]
+if {$ulc_mode eq "func" && [info exists ::env(ULC_CLK_PERIOD)]} { set clk_period $::env(ULC_CLK_PERIOD) }
+set ring_period 10000.0
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM view is typical only, so it takes twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# drivers and loads
+if {![info exists ::env(ULC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# scan enable
+if {$ulc_mode eq "func" && ![info exists ::env(ULC_SCAN_EN_FREE)]} {
+    # functional mode holds the scan enable low, so shift paths are timed only in shift mode
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_ring [at_mean_arrival ring_clk]
+
+# front end, north edge
+set fe_inputs [get_ports {fe?_data[*] fe?_valid fe?_first fe?_sb[*] fe?_sym[*]}]
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] $fe_inputs
+set_input_delay {*}$at_clk -min 0 $fe_inputs
+set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] [get_ports fe?_ready]
+set_output_delay {*}$at_clk -min 0 [get_ports fe?_ready]
+
+# fronthaul, south edge
+set fh_outputs [get_ports {fh?_data[*] fh?_valid fh?_sb[*] fh?_sym[*]}]
+set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] $fh_outputs
+set_output_delay {*}$at_clk -min 0 $fh_outputs
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports fh?_ready]
+set_input_delay {*}$at_clk -min 0 [get_ports fh?_ready]
+
+# control ring, east edge
+set ring_inputs [get_ports {ring_in[*] ring_in_sof}]
+set ring_outputs [get_ports {ring_out[*] ring_out_sof}]
+set_input_delay {*}$at_ring -max 5000 $ring_inputs
+set_input_delay {*}$at_ring -min 0 $ring_inputs
+set_output_delay {*}$at_ring -max 5000 $ring_outputs
+set_output_delay {*}$at_ring -min 0 $ring_outputs
+
+# scan on the east edge, chain 4p+3 of each partition and chain 19 on ring_clk, the rest on clk
+set ring_chains {3 7 11 15 19}
+set scan_clk_in {}
+set scan_clk_out {}
+set scan_ring_in {}
+set scan_ring_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    set kind [expr {$chain in $ring_chains ? "ring" : "clk"}]
+    lappend scan_${kind}_in "scan_in\[$chain\]"
+    lappend scan_${kind}_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports $scan_clk_in]
+set_input_delay {*}$at_clk -min 0 [get_ports $scan_clk_in]
+set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] [get_ports $scan_clk_out]
+set_output_delay {*}$at_clk -min 0 [get_ports $scan_clk_out]
+set_input_delay {*}$at_ring -max [expr {0.40 * $ring_period}] [get_ports $scan_ring_in]
+set_input_delay {*}$at_ring -min 0 [get_ports $scan_ring_in]
+set_output_delay {*}$at_ring -max [expr {0.45 * $ring_period}] [get_ports $scan_ring_out]
+set_output_delay {*}$at_ring -min 0 [get_ports $scan_ring_out]
+set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
+
+# clock crossings
+# two-flop synchronizers and the held words that they qualify, bounded so that a word settles before its qualifier
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# no hold check between the asynchronous clocks, whose phase is arbitrary
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# two-flop synchronizers and the held words that they qualify, bounded so that a word settles before its qualifier
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold check between the asynchronous clocks, whose phase is arbitrary
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# asynchronous resets
+# the bound below covers every path of a reset input, which is then not held to a port budget
+set_input_delay {*}$at_clk 0 [get_ports rst_n]
+set_input_delay {*}$at_ring 0 [get_ports ring_rst_n]
+# rst_n feeds the synchronizers of the top and of every partition, and gates the partitions' readies at once
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# no hold check on an asynchronous input
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n feeds the ring's reset synchronizers of the top and of every partition
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# no hold check on an asynchronous input
+set_false_path -hold -from [get_ports ring_rst_n]
