@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# every step runs; the summary line counts them and any failure fails the whole
+set -u
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+threads=${NUM_THREADS:-8}
+
+step model-selftest python3 model/test_model.py
+step cases-current python3 model/gen_cases.py --check
+step floorplan-check-rejects-bad python3 tests/test_check_floorplan.py
+step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants --out build/signoff/ci_pol
+step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step place-pol make place-pol NUM_THREADS="$threads"
+step equiv-pol make equiv-pol NUM_THREADS="$threads"
+step floorplan-pol make check-floorplan-pol
+step early-pol signoff run signoff/ulc_pol.toml --early build/flow/ulc_pol/3_2_place.def --out build/signoff/ci_pol_early
+step synth-top make synth-top NUM_THREADS="$threads"
+step early-top signoff run signoff/ulc_top.toml --early build/flow/ulc_top/synth/netlist.v --out build/signoff/ci_top_early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
