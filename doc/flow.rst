@@ -20,7 +20,7 @@ target                   result
 ``floorplan-pol``        ``2_1_floorplan``, ``2_2_pdn`` and ``2_3_scan`` (scan flops swapped)
 ``place-pol``            ``3_1_stitch`` and ``3_2_place``, with ``3_2_place.v`` and reports
 ``abstract-pol``         ``abstract/ulc_pol.lef``, ``ulc_pol_slow.lib``, ``ulc_pol_fast.lib``
-``equiv-pol``          proof of ``3_2_place.v`` against the RTL
+``equiv-pol``            proof of ``3_2_place.v`` against the RTL
 ``check-floorplan-pol``  the placed partition against the floorplan and scan targets
 ``synth-top`` ...        the same stages for the top, which reads the partition's abstract
 =======================  ================================================================

@@ -120,7 +120,7 @@ Tracker update
 --------------
 
 The tracker runs a rank-one PAST recursion with exponential forgetting:
-y = w^H x, r = 1 / (beta + P |y|^2), P' = P r, c = beta r,
+y = w^H x, r = 1 / (beta + P ``|y|^2``), P' = P r, c = beta r,
 w' = c w + (P' conj(y)) x. In integers, with X_i, W_i, E and M as stored and
 Pm = 2^11 + M:
 
@@ -131,7 +131,7 @@ Pm = 2^11 + M:
 #. s_q is the least s >= 0 with floor(Q / 2^s) < 2^15. Q16 = floor(Q / 2^s_q).
 #. T = Pm x Q16.
 #. U = floor(T x 2^(E + s_q + 2 s_y - 53)) and q = 2^30 - 2^(30 - k) + U. q is
-   beta + P |y|^2 with 30 fractional bits.
+   beta + P ``|y|^2`` with 30 fractional bits.
 #. L = floor(log2 q), at least 29. Qm = floor(q / 2^(L - 15)).
 #. R = recip(Qm). r is R x 2^(15 - L).
 #. Z = Pm x R. n = floor(log2 Z), 24 to 26. Pm' = floor((Z + 2^(n - 12)) / 2^(n - 11));
@@ -332,7 +332,7 @@ that are seven apart count the first head as later. The comparison works
 across the subframe wrap, so after a reset that catches one polarization at
 (13, 38) and the other at (0, 0), only the run (13, 38) is dropped.
 
-Correlation. For each pair (z0, z1): a += |z0|^2, c += |z1|^2,
+Correlation. For each pair (z0, z1): a += ``|z0|^2``, c += ``|z1|^2``,
 b += z0 conj(z1), exactly, in registers during a run. The SRAMs hold the
 partial sums of each (bank, subband), bank = ``sym >= 7``, in block floating
 point: one word {exp[3:0], c[29:0], a[29:0]} and one word {b.im[31:0],
@@ -365,7 +365,7 @@ no such run. With a, c, b and exp as stored:
    scaled by 2^(13 - t) (floor division when 13 - t is negative), so that
    max(A', C') lies in [2^13, 2^14).
 #. D = floor(rho_reg x floor((A' + C') / 2) / 2^15). D is at least 16.
-#. F = max(A' C' - |B'|^2, 0).
+#. F = max(A' C' - ``|B'|^2``, 0).
 #. N = F + A' D for k = 0, F + C' D for k = 1.
 #. Den = F + D (A' + C') + D^2. L = floor(log2 Den).
 #. Dn, Nk and the off-diagonal numerator O are Den, N and D x conj(B')
