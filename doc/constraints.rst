@@ -16,7 +16,7 @@ variable ``SIGNOFF_MODE``, else it is ``func``.
 mode     ``clk``      ``ring_clk``  ``scan_en``
 =======  ===========  ============  ==============================================
 func     1017.25 ps   10000 ps      held at 0 by case analysis
-shift    10000 ps     10000 ps      free, so capture and shift paths are both timed
+shift    10000 ps     10000 ps      held at 1 by case analysis, so shift paths are timed
 =======  ===========  ============  ==============================================
 
 Three environment variables change the file for the flow's own use:

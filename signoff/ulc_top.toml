@@ -34,3 +34,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low and functional mode holds scan_en low"
+
+# clock-domain crossings of the ring node and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.cfg_valid", "u_ring.stat_ack", "u_ring.stat_req"]
+reason = "four-phase handshake levels of the settings and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset pin enters its own two-flop synchronizer, which resets the logic synchronously on assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_cfg[*].held"]
+to = ["u_ring.g_cfg[*].copy"]
+reason = "settings word held in the ring domain while the request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stat_hold"]
+to = ["u_ring.stat_ring"]
+reason = "status word held in the core domain while the request is high; the ring loads it on the synchronized request"

@@ -30,9 +30,9 @@ if {![info exists ::env(ULC_NO_DRIVERS)]} {
 set_load 3 [all_outputs]
 
 # scan enable
-if {$ulc_mode eq "func" && ![info exists ::env(ULC_SCAN_EN_FREE)]} {
-    # functional mode holds the scan enable low, so shift paths are timed only in shift mode
-    set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(ULC_SCAN_EN_FREE)]} {
+    # each mode holds the scan enable, low in func and high in shift, so it launches no path into either clock
+    set_case_analysis [expr {$ulc_mode eq "shift"}] [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl
