@@ -25,7 +25,7 @@ Three environment variables change the file for the flow's own use:
 variable               effect
 =====================  ===========================================================
 ``ULC_CLK_PERIOD``     ``clk`` period in ``func``; placement repairs against 969.69 ps
-``ULC_SCAN_EN_FREE``   leaves ``scan_en`` free in ``func`` as well
+``ULC_SCAN_EN_FREE``   leaves ``scan_en`` free in both modes, for the flow's repair
 ``ULC_NO_DRIVERS``     leaves out ``set_driving_cell``, for the partition's timing views
 =====================  ===========================================================
 
