@@ -140,23 +140,29 @@ Top floorplan
 -------------
 
 The top is a strip with the four partitions in a row along its north edge,
-``u_pol0`` at the west end, 8.64 um apart. The channels have no rows and carry
-wires only. Twelve rows (3.24 um) above the partitions hold the ``fe*`` port
-buffers, and a band of 25.92 um below them holds the top's logic and its six
+``u_pol0`` at the west end. The channels have no rows and carry wires only.
+Twelve rows (3.24 um) above the partitions hold the ``fe*`` port buffers, and
+a band of 32.40 um below them holds the top's logic and its six
 ``fakeram7_128x64``. Each group's three SRAMs stand on the core's south edge
 under the partition column that the group sits under, group 0 under ``u_pol1``
-and group 1 under ``u_pol2``, 15.12 um apart. The first is mirrored so that the
+and group 1 under ``u_pol2``, 30.24 um apart. The first is mirrored so that the
 pin faces of the first two look at each other, and the third faces the logic
 between it and the second.
+
+The band is taller than the plan's 25 um because the top's own logic came out
+at about twice its estimate. Over an SRAM only M6 and a narrow strip of M2 and
+M4 pass along the band, and the partitions above it own M1 to M6, so a band of
+25.92 um with SRAMs 15.12 um apart left 18,467 global-route edges over
+capacity. At 32.40 um and 30.24 um the same placement routed with none (see
+runs/). Partitions and SRAMs stand on the M4 and M5 track grid, 0.432 um in x
+and 2.16 um in y, because pins off that grid lost router access.
 
 ==================================  ===============================================
 quantity                            value
 ==================================  ===============================================
-core width                          4 x 124.04 + 3 x 8.64 = 522.07 um
-core height                         3.24 + 107.19 + 25.92 = 136.35 um
-die                                 524.23 x 138.51 um, 3.78 to 1
-rows outside the partitions         15,224 um2
-top's own cells and SRAMs           4,726 + 2,167 um2, 45% of the rows
+partition pitch                     132.192 um, channels of 8.15 um
+core height                         3.24 + 107.19 + 32.40 = 142.83 um
+die                                 about 524.2 x 145.0 um, 3.62 to 1
 ==================================  ===============================================
 
 The ``fe*`` pins stand straight over the matching partition pins, read from

@@ -2,11 +2,11 @@
 set partition ulc_pol
 set partition_count 4
 set channel 8.64
-set band_height 25.92
+set band_height 32.4
 set edge_rows 12
 set core_margin 1.08
 set macro_master fakeram7_128x64
-set macro_gap 15.12
+set macro_gap 30.24
 set macro_halo 1.08
 set row_halo_x 4.32
 set row_halo_y 1.08

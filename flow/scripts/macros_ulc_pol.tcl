@@ -13,7 +13,9 @@ set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 set core_low [expr {[$core yMin] / double($dbu)}]
 set core_high [expr {[$core yMax] / double($dbu)}]
-set sram_y [expr {round(($core_low + $core_high - $sram_height) / 2 / 0.27) * 0.27}]
+# the SRAM pins lose router access off the M4 track grid, so y is a multiple of 2.16 um,
+# the least common multiple of the 0.27 um row and the 0.048 um M4 pitch
+set sram_y [expr {round(($core_low + $core_high - $sram_height) / 2 / 2.16) * 2.16}]
 
 # the west SRAM is mirrored so that its pin edge faces east
 place_macro -macro_name [lindex $srams 0] -orientation MY -exact \

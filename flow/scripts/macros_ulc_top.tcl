@@ -18,11 +18,16 @@ if {[llength $partitions] != $partition_count} { error "expected $partition_coun
 set master [[$block findInst [lindex $partitions 0]] getMaster]
 set block_width [expr {[$master getWidth] / double($dbu)}]
 set block_height [expr {[$master getHeight] / double($dbu)}]
-set block_y [expr {$core_top - $edge_rows * 0.27 - $block_height}]
+# partitions and SRAMs stand on the M4 and M5 track grid (2.16 um in y, 0.432 um in x), or their pins
+# lose router access
+set block_y [expr {floor(($core_top - $edge_rows * 0.27 - $block_height) / 2.16) * 2.16}]
+set first_x [expr {ceil($core_left / 0.432) * 0.432}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set pitch [expr {floor(($core_right - $first_x - $block_width) / ($partition_count - 1) / 0.432) * 0.432}]
 set index 0
 foreach name $partitions {
     place_macro -macro_name $name -orientation R0 -exact \
-        -location [list [expr {$core_left + $index * ($block_width + $channel)}] $block_y]
+        -location [list [expr {$first_x + $index * $pitch}] $block_y]
     [$block findInst $name] setPlacementStatus FIRM
     incr index
 }
@@ -41,7 +46,7 @@ foreach group {0 1} column {1 2} {
         set orient [expr {$slot == 0 ? "MY" : "R0"}]
         set x [expr {$left + $slot * ($sram_width + $macro_gap)}]
         set x [expr {round($x / 0.054) * 0.054}]
-        place_macro -macro_name $name -orientation $orient -exact -location [list $x $core_bottom]
+        place_macro -macro_name $name -orientation $orient -exact -location [list $x [expr {ceil($core_bottom / 2.16) * 2.16}]]
         set inst [$block findInst $name]
         $inst setPlacementStatus FIRM
         hold_room $inst
