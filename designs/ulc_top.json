@@ -73,14 +73,16 @@
       "+case=reset +seed=7 +reset_delay=30 +gap=20 +stall=20 +reset_hold=3000",
       "+case=reset +seed=10 +sweep_step=41 +sweep_start=9 +stall=10",
       "+case=reset +seed=8 +settings_first +verilator+rand+reset+2 +verilator+seed+8",
-      "+case=skew_reset +seed=9 +ring_resets=40 +sweep_step=3 +ring_reset_gap=100"
+      "+case=skew_reset +seed=9 +ring_resets=40 +sweep_step=3 +ring_reset_gap=100",
+      "+case=corners +seed=11 +gap=10 +stall=10"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ulc_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "ulc_pol"
   ],
   "platform": "asap7",
   "flow": {

@@ -28,7 +28,7 @@ kind  name            fields and action
 2     reset           P0 15:0, k 19:16, rho 35:20 (top), bit 36 also ``ring_rst_n``; starts a segment: assert the reset(s), write the settings over the ring while ``rst_n`` is low, release, wait for ready
 3     ring write      k 19:16, rho 35:20, bit 37 write k (to every partition), bit 38 write rho (top); write, wait for the frame to return and 300 ``clk`` cycles more
 4     idle            cycles 31:0 with every valid low
-5     partial         as a snapshot, but only beats 0 to (bits 257:256) are sent; the partition discards it
+5     partial         as a snapshot, but only beats 0 to (bits 257:256) are sent, with bit 258 beat 0 too without ``fe_first``; the partition discards it
 6     register check  address 5:0, hop 15:8, expected value 31:16; read once every earlier expected output has arrived
 15    end
 ====  ==============  ==========================================================
@@ -94,6 +94,17 @@ patterns whose results the specification leaves to timing:
   second run's end may store its sums before the solve that the first run
   queued has read them.
 
+Some arithmetic corners are reached by steering single snapshots. The
+generator pads the stream with snapshots of another subband until the next
+processed snapshot is tracked, and then searches columns for it until its
+update meets a condition taken from the model's trace, such as a reciprocal
+input on a truncation edge of the Newton step or a W' sum just below a rounding
+step. Weights are made visible by a probe in the next slot: eight snapshots,
+each with one column at (32767, 32767) and the others zero, whose beams are
+wf.re + wf.im and wf.re - wf.im of that column. At the top the other
+polarization of the subband is silent in both slots, so the combiner passes the
+probed beam on.
+
 The expected file of a top case lists the samples of both groups in the order
 in which the model forms them. Only the order within a group is fixed, so the
 bench compares each group separately.
@@ -104,10 +115,10 @@ Regenerating
 The cases are written by ``python3 model/gen_cases.py`` into tests/cases/
 from fixed seeds. ``--only NAME`` writes one case, and ``--check`` regenerates
 every case into a temporary folder and fails if a committed file differs,
-which is how CI checks them. The files are for ``N_CMUL`` = 3, which gives the
-same data as 4. A build with two multipliers needs ``--n-cmul 2`` and its own
-folder (``--out``). The model's self-test is ``python3 model/test_model.py``
-and takes a few seconds.
+which is how CI checks them. The files are for ``N_CMUL`` = 2, the value that
+the design uses. A build with three or four multipliers, which give the same
+data, needs ``--n-cmul 3`` and its own folder (``--out``). The model's
+self-test is ``python3 model/test_model.py`` and takes a few seconds.
 
 Cases
 ~~~~~
@@ -132,10 +143,16 @@ case                        stimulus                                            
                             signs, weights driven to saturation at a large P0 and then a    gain, 11
                             saturated beam
 ``pol_reset_mid``           five segments, each reset cutting a run, with different P0 and  drop after reset, settings fetch, 8, 10, 15
-                            k in each and ``ring_rst_n`` in one
+                            k in each and ``ring_rst_n`` in one, each segment starting
+                            with a snapshot with a bad tag
 ``pol_ring_mid``            k written in mid-slot and used from the next boundary, a write  settings crossing, tag check, partial
-                            of 15 read back as 10, six bad tags and six partial snapshots,  snapshots, 9, 10
-                            with ``TAGERR``, ``KEXP``, ``ID`` and ``STATUS`` read back
+                            of 15 read back as 10, six bad tags, six partial snapshots and  snapshots, 9, 10
+                            six headless ones after complete snapshots, with ``TAGERR``,
+                            ``KEXP``, ``ID`` and ``STATUS`` read back
+``pol_corners``             updates steered onto both truncation edges of the reciprocal    tracker arithmetic, reciprocal
+                            at k = 2 and onto a rounding step of W' in a fresh subband,
+                            then weak users at P0 = 0xF801 with s_v from 4 to 7, each
+                            probed in the next slot
 ``top_workload``            sustained traffic on all four streams over four slots, with     throughput (``FIGURE cycles_per_sample``),
                             different run plans in the two groups                           activity for power, 12
 ``top_first_slot``          first slots after reset in bank 0 (from symbol 3) and bank 1    weights after reset, solves of absent
@@ -157,11 +174,16 @@ case                        stimulus                                            
                             same run, second cut by both resets with the polarizations of   9, 15
                             group 1 in different runs, ``MISMATCH1`` = 16 and the settings
                             read back
+``top_corners``             P0 = 0xF801, single pairs on the truncation edges of the        solver reciprocal, beam rounding, state
+                            solver's reciprocal at rho = 1000, weak users on ``u_pol3``     hold, runs across the slot bit
+                            with s_v = 6 set by each column alone, runs of one, a beam of
+                            ``u_pol1`` just above -32768, and a subband in symbol 8 and
+                            then in symbol 0, each shown in the next slot
 ==========================  ==============================================================  ============================================
 
 The generator prints the P trajectory of the silent subband of
 ``pol_silent_then_full`` and fails if a silent update at k = 10 leaves P
-unchanged. The 28 files of the fourteen cases take about 3.3 MB.
+unchanged. The 32 files of the sixteen cases take about 3.4 MB.
 
 Testbenches
 -----------
@@ -293,7 +315,11 @@ register map with ``+registers``: ``ID``, reset    register tables, frames witho
 values, writes to read-only and unused             cut short
 addresses, clamps of ``KEXP`` and ``RHO``,
 ``P0``, a hop past the last node, two frames
-without a gap, a write cut short by a new frame
+without a gap, a write cut short by a new frame,
+a frame of one byte before a write cut at its
+third byte, writes past the last node and to
+every address one bit from a setting, with
+every setting of every node read back
 settings read back during ``rst_n``                the ring keeps running in a core reset
 steady-state rate with ``+throughput``: at most    throughput
 18.0 ``clk`` cycles an output (the slower group)
@@ -359,6 +385,8 @@ ring_mid            ``+case=ring_mid +seed=8 +ring_resets=12``            k chan
                                                                           resets alone
 ring_sweep          ``+case=ring_mid +seed=9 +ring_resets=100``           ``ring_rst_n`` alone in each of 100       9, 10, crossing sweep
                     ``+sweep_step=1 +ring_reset_gap=60``                  cycles behind a settings write
+corners             ``+case=corners +seed=12 +gap=10 +stall=10``          steered tracker updates, each read back   tracker arithmetic
+                                                                          through the beams of the next slot
 ==================  ====================================================  ========================================  ==========================
 
 Top, ``ulc_top_tb``:
@@ -386,6 +414,9 @@ reset_random        ``+case=reset +seed=8 +settings_first``               resets
                     ``+verilator+rand+reset+2 +verilator+seed+8``         start
 ring_sweep          ``+case=skew_reset +seed=9 +ring_resets=40``          ``ring_rst_n`` alone every third cycle    9, 10, crossing sweep
                     ``+sweep_step=3 +ring_reset_gap=100``                 behind a ``KEXP`` or ``RHO`` write
+corners             ``+case=corners +seed=11 +gap=10 +stall=10``          solver and tracker corners, state hold,   arithmetic, state handling
+                                                                          beam rounding, read back through the
+                                                                          combined samples of the next slot
 ==================  ====================================================  ========================================  ==========================
 
 ``make bench-pol`` and ``make bench-top`` run these in the simulator, ``make
@@ -399,34 +430,36 @@ Results
 Every run below passed in Verilator and in the simulator against the RTL and
 case files of this revision, run one at a time with ``make bench``. Times are
 wall-clock seconds for each run, without the Verilator build of about a
-minute and a half a bench. The Verilator runs take 3.8 s for the partition and
-11.2 s for the top, 15.0 s together. Both workloads measure 18.000 cycles an
+minute and a half a bench. The Verilator runs take 3.7 s for the partition and
+13.0 s for the top, 16.7 s together. Both workloads measure 18.000 cycles an
 output.
 
 ==========  ===================  ==========  ==========  =======
 bench       run                  Verilator   simulator   result
 ==========  ===================  ==========  ==========  =======
-partition   workload             0.49        0.32        pass
-partition   slots                0.21        0.23        pass
-partition   silent_then_full     0.50        0.32        pass
-partition   muted_column         0.33        0.32        pass
-partition   muted_column_shift   0.22        0.30        pass
-partition   full_zero            0.15        0.22        pass
-partition   reset_mid            0.45        0.41        pass
-partition   reset_sweep          0.41        0.23        pass
-partition   reset_random         0.45        0.21        pass
-partition   ring_mid             0.16        0.28        pass
-partition   ring_sweep           0.47        0.30        pass
-top         workload             1.08        0.48        pass
-top         first_slot           1.09        0.45        pass
-top         solver_corners       1.67        0.58        pass
-top         skew_reset           1.13        0.42        pass
-top         delayed_pol          0.61        0.32        pass
-top         ring_mid             1.28        0.57        pass
-top         reset                1.24        0.47        pass
-top         reset_sweep          0.97        0.41        pass
-top         reset_random         1.02        0.51        pass
-top         ring_sweep           1.11        0.50        pass
+partition   workload             0.51        0.34        pass
+partition   slots                0.17        0.34        pass
+partition   silent_then_full     0.44        0.41        pass
+partition   muted_column         0.29        0.44        pass
+partition   muted_column_shift   0.24        0.37        pass
+partition   full_zero            0.16        0.32        pass
+partition   reset_mid            0.58        0.54        pass
+partition   reset_sweep          0.35        0.28        pass
+partition   reset_random         0.35        0.29        pass
+partition   ring_mid             0.17        0.33        pass
+partition   ring_sweep           0.33        0.45        pass
+partition   corners              0.06        0.19        pass
+top         workload             1.83        0.56        pass
+top         first_slot           1.04        0.46        pass
+top         solver_corners       1.61        0.53        pass
+top         skew_reset           1.20        0.46        pass
+top         delayed_pol          0.69        0.43        pass
+top         ring_mid             1.87        0.62        pass
+top         reset                1.26        0.48        pass
+top         reset_sweep          0.96        0.43        pass
+top         reset_random         1.18        0.37        pass
+top         ring_sweep           1.10        0.67        pass
+top         corners              0.26        0.52        pass
 ==========  ===================  ==========  ==========  =======
 
 The benches were also seen to fail on bad inputs made by hand and not kept.

@@ -175,8 +175,8 @@ class Case:
             if result is not None:
                 self.expected.append((1, sym << 40 | sb << 32 | m.pack_complex(result, 16)))
 
-    def partial(self, stream, sym, sb, x, last_beat):
-        self.records.append((KIND_PARTIAL, stream, x, sym, sb, last_beat))
+    def partial(self, stream, sym, sb, x, last_beat, headless=False):
+        self.records.append((KIND_PARTIAL, stream, x, sym, sb, last_beat | int(headless) << 2))
 
     def emit(self, scene, sequences):
         """sequences: stream -> list of (sym, sb, carrier), sent round robin."""
@@ -274,6 +274,115 @@ def rotated_full_scale(weights):
         columns.append({(True, True): (32767, 0), (False, True): (0, 32767),
                         (False, False): (-32768, 0), (True, False): (0, -32768)}[quadrant])
     return columns
+
+
+def probe_columns():
+    """One full-scale column a snapshot, so that each beam gives wf.re + wf.im and wf.re - wf.im."""
+    probes = []
+    for column in range(m.N_COLUMNS):
+        x = [(0, 0)] * m.N_COLUMNS
+        x[column] = (32767, 32767)
+        probes.append(x)
+    return probes
+
+
+def probe(case, sym, sb, streams=(0,)):
+    for x in probe_columns():
+        for stream in streams:
+            case.snapshot(stream, sym, sb, x)
+
+
+# steered updates
+
+def update_trace(state, x, k):
+    trace = {}
+    m.track_update(state, x, k, trace)
+    return trace
+
+
+def reciprocal_edges(error_step=0, product_step=0):
+    """Inputs of the reciprocal whose R moves when the error e changes by error_step or the
+    correction product S0 x e16 drops by product_step, the truncation edges of its Newton step."""
+    edges = []
+    for d in range(1 << 15, 1 << 16):
+        trace = {}
+        r = m.recip(d, trace)
+        s0, e = trace["S0"], trace["e"]
+        moved = [min((s0 + ((s0 * (e16 >> 9) - product_step) >> 22)) >> 1, 32767)
+                 for e16 in (e - error_step, e + error_step)]
+        if any(value != r for value in moved):
+            edges.append(d)
+    return edges
+
+
+def random_columns(source, amplitude):
+    return quantize([source.complex_gauss() * amplitude / FULL_SCALE for _ in range(m.N_COLUMNS)])
+
+
+def steer_level(source, state, k, key, target, peak=24000.0, attempts=100):
+    """Columns whose update gives trace[key] == target: a random direction is scaled by
+    bisection, within one value of L, and then nudged by single counts."""
+    for _ in range(attempts):
+        direction = [source.complex_gauss() for _ in range(m.N_COLUMNS)]
+        top = peak / max(max(abs(v.real), abs(v.imag)) for v in direction)
+
+        def columns(scale):
+            return quantize([v * scale / FULL_SCALE for v in direction])
+
+        def level(scale):
+            trace = update_trace(state, columns(scale), k)
+            return trace[key], trace["L"]
+
+        grid = [top * 2.0 ** (-12 + 12 * i / 240) for i in range(241)]
+        for low, high in zip(grid, grid[1:]):
+            value_low, l_low = level(low)
+            value_high, l_high = level(high)
+            if l_low != l_high or not value_low <= target <= value_high:
+                continue
+            for _ in range(40):
+                middle = (low + high) / 2
+                value, l_middle = level(middle)
+                if value == target and l_middle == l_low:
+                    return columns(middle)
+                if l_middle != l_low or value > target:
+                    high = middle
+                else:
+                    low = middle
+            base = columns(low)
+            for _ in range(4000):
+                x = [(sat16(re + source.random.randint(-2, 2)), sat16(im + source.random.randint(-2, 2)))
+                     for re, im in base]
+                if update_trace(state, x, k)[key] == target:
+                    return x
+    raise AssertionError("no columns give %s = %d" % (key, target))
+
+
+def steer_random(source, state, k, accept, low, high, lead=None, attempts=200000):
+    """Random columns, log-uniform in amplitude between low and high, whose update passes accept.
+    A lead column is drawn four times stronger than the others."""
+    for _ in range(attempts):
+        amplitude = low * (high / low) ** source.random.random()
+        x = random_columns(source, amplitude)
+        if lead is not None:
+            x = [xi if i == lead else (xi[0] // 4, xi[1] // 4) for i, xi in enumerate(x)]
+        if accept(update_trace(state, x, k), state):
+            return x
+    raise AssertionError("no columns pass the update condition")
+
+
+def steered(case, sym, sb, filler, choose, streams=(0,)):
+    """Filler snapshots of another subband until the next processed snapshot is tracked, then
+    one snapshot of sb whose columns choose(state, k, stream) gives for each stream."""
+    filler_sym, filler_sb, filler_columns = filler
+    partition = case.partition(streams[0])
+    while True:
+        for stream in streams:
+            case.snapshot(stream, filler_sym, filler_sb, filler_columns(stream))
+        if partition.count % partition.track_period == 0:
+            break
+    for stream in streams:
+        own = case.partition(stream)
+        case.snapshot(stream, sym, sb, choose(own.working[sb], own.k, stream))
 
 
 def plan_symbols(symbols, pattern):
@@ -450,13 +559,75 @@ def pol_reset_mid(case):
         (dict(p0=0xFFFF, k=1), [10, 11]),
     ]
 
-    # every reset cuts a run, and the stream resumes inside it
+    # every reset cuts a run, and the stream resumes inside it after a snapshot with a bad tag
+    source = Source(206)
+    bad_tags = [(14, 5), (3, 40), (15, 63), (13, 39), (14, 20)]
     remainder = [(4, 9, 3)]
     for index, (settings, symbols) in enumerate(segments):
         case.reset(**settings)
+        case.snapshot(0, *bad_tags[index], quantize([source.complex_gauss() * 0.3 for _ in range(8)]))
         cut = 17 + 11 * index
         case.traffic(scene, remainder + plan_symbols(symbols, pattern) + [(symbols[-1], 20, cut)])
         remainder = [(symbols[-1], 20, 96 - cut)]
+
+
+def scene_filler(case, scene, sym, sb):
+    def columns(stream):
+        case.carrier += 1
+        return scene.columns(stream, sym, sb, case.carrier)
+    return sym, sb, columns
+
+
+def rounding_edge(column, part):
+    """The update's sum for W' of one part lies within two counts below a rounding step, with W' unsaturated."""
+    def accept(trace, state):
+        shift = trace["P_new"][0] + trace["s_y"] + trace["s_v"] - 43
+        total = trace["A"][column][part] + m.scale(trace["G"][column][part], shift) + (1 << 13)
+        return total % (1 << 14) >= (1 << 14) - 2 and -(1 << 14) <= total >> 14 < (1 << 14) - 1
+    return accept
+
+
+def weak_step(s_v, least=1 << 8, lead=None):
+    """An update at the given s_v whose G term moves some weight part by least counts or more,
+    with s_v set by the lead column alone where one is given."""
+    def accept(trace, state):
+        if trace["s_v"] != s_v:
+            return False
+        if lead is not None and m.norm_shift([part for i, vi in enumerate(trace["V"]) if i != lead for part in vi]) >= s_v:
+            return False
+        shift = trace["P_new"][0] + trace["s_y"] + s_v - 43
+        return max(abs(m.scale(g, shift)) >> 14 for gi in trace["G"] for g in gi) >= least
+    return accept
+
+
+def pol_corners(case):
+    scene = Scene(108, signal=0.5, noise=0.02)
+    source = Source(208)
+
+    # updates on the truncation edges of the reciprocal, each frozen in the next slot and read back
+    case.reset(p0=0x8000, k=2)
+    case.traffic(scene, [(0, 0, 2)])
+    edges = reciprocal_edges(error_step=4)
+    assert len(edges) == 2, edges
+    for sb, target in zip((1, 2), edges):
+        steered(case, 0, sb, scene_filler(case, scene, 0, 20),
+                lambda state, k, stream, target=target: steer_level(source, state, k, "Qm", target))
+
+    # first updates of two subbands, whose weights are still real, round W' just below a step
+    for sb, part in ((3, 1), (4, 0)):
+        steered(case, 0, sb, scene_filler(case, scene, 0, 20),
+                lambda state, k, stream, part=part: steer_random(source, state, k, rounding_edge(0, part), 4, 30000))
+    for sb in (1, 2, 3, 4):
+        probe(case, 7, sb)
+
+    # weak users at a large P, where s_v is small and the G term still moves the weights
+    case.reset(p0=0xF801, k=2)
+    case.traffic(scene, [(1, 0, 2)])
+    for index, s_v in enumerate((4, 4, 5, 5, 6, 6, 7, 7)):
+        steered(case, 1, 5 + index, scene_filler(case, scene, 1, 20),
+                lambda state, k, stream, s_v=s_v: steer_random(source, state, k, weak_step(s_v), 4, 4000))
+    for index in range(8):
+        probe(case, 8, 5 + index)
 
 
 def pol_ring_mid(case):
@@ -476,6 +647,7 @@ def pol_ring_mid(case):
         case.snapshot(0, sym, sb, x)
         case.partial(0, 2, 7, x, index % 3)
         case.traffic(scene, [(2, 7, 3)])
+        case.partial(0, 2, 8, x, 3, headless=True)
     case.traffic(scene, [(2, 8, 40)])
 
     case.ring_write(k=9)
@@ -674,6 +846,138 @@ def top_ring_mid(case):
         assert case.check(0x01, hop) == 2
 
 
+def solver_edges(rho):
+    """A' of a subband with one polarization silent, for each truncation edge of the reciprocal
+    that the solve reaches at this rho."""
+    edges = set(reciprocal_edges(product_step=1 << 8))
+    found = {}
+    for a1 in range(1 << 13, 1 << 14):
+        trace = {}
+        m.solve(a1, 0, 0, 0, 0, rho, trace)
+        if not trace["floor"] and trace["Dn"] in edges:
+            found.setdefault(trace["Dn"], a1)
+    return sorted(found.values())
+
+
+def beam_of_power(a1, shift=14):
+    """A beam whose power, scaled to 14 bits, is a1."""
+    low, high = a1 << shift, (a1 + 1) << shift
+    for re in range(math.isqrt(low) // 2, math.isqrt(high)):
+        im = math.isqrt(low - re * re)
+        for value in (im, im + 1):
+            if low <= re * re + value * value < high:
+                return re, value
+    raise AssertionError("no beam of power %d" % a1)
+
+
+def columns_for_beam(weights, target, source, accept=None):
+    """Columns along the weights, turned to the phase of target and scaled by bisection, then nudged by
+    single counts until the beam is target (or passes accept)."""
+    accept = accept or (lambda value: value == target)
+    turn = complex(*target) / abs(complex(*target))
+
+    def along(scale):
+        columns = []
+        for w in weights:
+            value = scale * turn * complex(*w) / abs(complex(*w))
+            columns.append((sat16(math.floor(value.real + 0.5)), sat16(math.floor(value.imag + 0.5))))
+        return columns
+
+    def size(scale):
+        value = m.beam(weights, along(scale))
+        return (complex(*value) * turn.conjugate()).real
+
+    low, high = 0.0, 32767.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if size(middle) < abs(complex(*target)):
+            low = middle
+        else:
+            high = middle
+    base = along(low)
+    for _ in range(200000):
+        x = [(sat16(re + source.random.randint(-3, 3)), sat16(im + source.random.randint(-3, 3))) for re, im in base]
+        if accept(m.beam(weights, x)):
+            return x
+    raise AssertionError("no columns for beam %s" % (target,))
+
+
+def top_corners(case):
+    # subbands of group 1 in which one polarization is silent, so that the other one alone drives the output
+    leads_first = {14, 15}
+    leads_second = set(range(26, 39))
+    scene = Scene(209, signal=0.5, noise=0.02)
+
+    def level(stream, sym, sb):
+        silent = (stream == 1 and sb in leads_second or stream == 3 and sb in leads_first
+                  or stream == 2 and sb in (9, 10))
+        return (0.0, 0.0) if silent else (0.5, 0.02)
+    scene.level = level
+    source = Source(309)
+    zero = [(0, 0)] * 8
+    group_0 = (0, 2)
+    group_1 = (1, 3)
+
+    def pair(streams, sym, sb, columns):
+        for stream in streams:
+            case.snapshot(stream, sym, sb, columns(stream))
+
+    case.reset(p0=0xF801, k=2, rho=1000)
+    for stream in range(4):
+        case.snapshot(stream, 14, 3, random_columns(source, 3000))
+    case.traffic(scene, [(1, 0, 2)])
+
+    # one pair each on the truncation edges of the solver's reciprocal, polarization 1 silent
+    initial = [m.WEIGHT_INIT] * 8
+    for sb, a1 in zip((9, 10), solver_edges(case.model.rho_register)):
+        x = columns_for_beam(initial, beam_of_power(a1), source)
+        pair(group_0, 1, sb, lambda stream: x if stream == 0 else zero)
+
+    # weights of u_pol1 driven to saturation on subband 14, and of group 0 on subband 11 with polarization 1
+    # at 0.414 of polarization 0, where the combiner's gain peaks at 1.207
+    signs = [1, -1, 1, -1, -1, 1, -1, 1]
+    pump = [(sat16(32767 * s + 300), 300) for s in signs]
+    weaker = [(round(re * (math.sqrt(2) - 1)), round(im * (math.sqrt(2) - 1))) for re, im in pump]
+    steered(case, 1, 11, scene_filler(case, scene, 1, 20), lambda state, k, stream: pump if stream == 0 else weaker,
+            streams=group_0)
+    assert all(abs(part) >= 16383 for stream in group_0 for w in case.partition(stream).working[11].w for part in w)
+    steered(case, 1, 14, scene_filler(case, scene, 1, 20), lambda state, k, stream: pump if stream == 1 else zero,
+            streams=group_1)
+    assert all(abs(part) >= 16383 for w in case.partition(1).working[14].w for part in w)
+
+    # weak users on u_pol3 at a large P, each with s_v set by one column alone
+    for column in range(8):
+        steered(case, 1, 26 + column, scene_filler(case, scene, 1, 20),
+                lambda state, k, stream, column=column: steer_random(
+                    source, state, k, weak_step(6, lead=column), 4, 4000, lead=column)
+                if stream == 3 else zero, streams=group_1)
+
+    # runs of one, so that a run starts while the update of the run before the last is in flight
+    case.traffic(scene, None, {0: [(2, 16, 12)], 1: [(2, sb, 1) for sb in list(range(34, 39)) * 3]})
+
+    # next slot: every weight above reaches an output
+    for sb in (9, 10):
+        weights = case.partition(0).working[sb].w
+        size = int(0.6 * sum(abs(complex(*w)) for w in weights))
+        strong = columns_for_beam(weights, (size, -size), source)
+        for _ in range(6):
+            pair(group_0, 7, sb, lambda stream: strong if stream == 0 else zero)
+    full = {stream: columns_for_beam(case.partition(stream).working[11].w, (32767, 32767), source) for stream in group_0}
+    for _ in range(4):
+        pair(group_0, 7, 11, lambda stream: full[stream])
+    for sb in range(26, 34):
+        probe(case, 7, sb, streams=group_1)
+    case.traffic(scene, None, {0: [], 1: [(7, sb, 4) for sb in range(34, 39)]})
+    frozen = case.partition(1).working[14].w
+    edge = columns_for_beam(frozen, (-32764, 0), source, lambda value: -32767 <= value[0] <= -32761)
+    pair(group_1, 7, 14, lambda stream: edge if stream == 1 else zero)
+    case.traffic(scene, None, {0: [(7, sb, 12) for sb in (16, 17, 18, 19)] + [(8, sb, 12) for sb in (16, 17, 18, 19)],
+                               1: [(7, 14, 5), (8, 16, 12), (8, 17, 12), (8, 15, 6)]})
+
+    # subband 15 of symbol 8 again first in symbol 0, the next slot
+    case.traffic(scene, None, {0: [(0, 16, 12), (0, 17, 12)], 1: [(0, 15, 6), (0, 16, 12)]})
+
+
 def top_reset(case):
     scene = Scene(207, signal=0.6, noise=0.02)
     pattern = lambda sym: [(8, 16), (9, 16), (38, 16)]
@@ -710,6 +1014,7 @@ CASES = [
     ("pol_full_zero", False, pol_full_zero),
     ("pol_reset_mid", False, pol_reset_mid),
     ("pol_ring_mid", False, pol_ring_mid),
+    ("pol_corners", False, pol_corners),
     ("top_workload", True, top_workload),
     ("top_first_slot", True, top_first_slot),
     ("top_solver_corners", True, top_solver_corners),
@@ -717,6 +1022,7 @@ CASES = [
     ("top_delayed_pol", True, top_delayed_pol),
     ("top_ring_mid", True, top_ring_mid),
     ("top_reset", True, top_reset),
+    ("top_corners", True, top_corners),
 ]
 
 

@@ -495,7 +495,42 @@ module ulc_tb_core (
 
     // frames without gaps, and a write cut short by the next frame
     u_ring.burst_and_cut(8'(hop), 16'd7, ID_POL);
+    u_ring.stub_and_cut(8'(hop), ADDRESS_P0, 16'hA5A5, ring_p0[hop]);
+
+    // writes past the last node, to read-only registers and one address bit away from a setting
+    u_ring.transact(8'(top ? 5 : 1), 1'b1, ADDRESS_KEXP, 16'd3, value, acknowledged);
+    u_ring.transact(8'(top ? 5 : 1), 1'b1, ADDRESS_P0, 16'h0F0F, value, acknowledged);
+    expect_settings();
+    write_near_settings(0);
+    for (int p = 0; p < partition_total; p++)
+      if (partition_hop[p] != 0)
+        write_near_settings(partition_hop[p]);
+    expect_settings();
     $display("register map checked at %0t", $realtime);
+  endtask
+
+  task automatic expect_settings();
+    for (int p = 0; p < partition_total; p++) begin
+      expect_register(partition_hop[p], ADDRESS_ID, ID_POL, 16'hFFFF, 0);
+      expect_register(partition_hop[p], ADDRESS_KEXP, ring_kexp[partition_hop[p]], 16'hFFFF, 0);
+      expect_register(partition_hop[p], ADDRESS_P0, ring_p0[partition_hop[p]], 16'hFFFF, 0);
+    end
+    if (top) begin
+      expect_register(0, ADDRESS_ID, ID_TOP, 16'hFFFF, 0);
+      expect_register(0, ADDRESS_RHO, ring_rho, 16'hFFFF, 0);
+    end
+  endtask
+
+  task automatic write_near_settings(input int hop);
+    bit near;
+    for (int address = 0; address < 64; address++) begin
+      near = is_status(hop, 6'(address)) || address == ADDRESS_ID;
+      for (int setting = 0; setting < 64; setting++)
+        if (is_setting(hop, 6'(setting)) && $countones(address ^ setting) == 1)
+          near = 1;
+      if (near && !is_setting(hop, 6'(address)))
+        ring_write(hop, 6'(address), 16'h5A5A ^ 16'(address));
+    end
   endtask
 
   // a ring reset returns the registers to their reset values and may cut frames in flight
@@ -910,7 +945,7 @@ module ulc_tb_core (
               if (!abort_streams)
                 u_source.snapshot(stimulus[position][255:0], stimulus[position][267:262],
                                   stimulus[position][271:268], kind == 1 ? 4 : int'(stimulus[position][257:256]) + 1,
-                                  complete);
+                                  kind == 5 && stimulus[position][258], complete);
             end
             position++;
           end

@@ -295,4 +295,43 @@ module ulc_tb_ring (
                      {returned[(start + 2) % SLOTS][3], returned[(start + 2) % SLOTS][2]}, kexp));
   endtask
 
+  // a frame of its hop byte alone, a write of three bytes, then a read of the same register
+  task automatic stub_and_cut(input logic [7:0] hop, input logic [5:0] address, input logic [15:0] data,
+                              input logic [15:0] value);
+    logic [7:0] bytes [4];
+    int entry;
+    int index;
+    int length;
+    longint first [3];
+    int start;
+
+    start = returned_count;
+    expected_returns = expected_returns + 3;
+    frame_bytes(hop, 1'b0, address, 16'h0000, bytes);
+    push(bytes, 1, entry);
+    frame_bytes(hop, 1'b1, address, data, bytes);
+    push(bytes, 3, entry);
+    frame_bytes(hop, 1'b0, address, 16'h0000, bytes);
+    push(bytes, 4, entry);
+    await_sampled(entry, first[2]);
+    first[0] = first[2] - 4;
+    first[1] = first[2] - 3;
+    while (returned_count < start + 3 && cycle < first[2] + latency + 8)
+      settle();
+    if (returned_count < start + 3)
+      fail("cut ring frames did not all return");
+    for (int i = 0; i < 3; i++) begin
+      index = (start + i) % SLOTS;
+      length = i == 0 ? 1 : i == 1 ? 3 : 4;
+      if (returned_cycle[index] != first[i] + latency)
+        fail($sformatf("cut frame %0d returned at ring cycle %0d, expected %0d", i, returned_cycle[index],
+                       first[i] + latency));
+      if (returned_length[index] != length)
+        fail($sformatf("cut frame %0d returned with %0d bytes, expected %0d", i, returned_length[index], length));
+    end
+    if ({returned[(start + 2) % SLOTS][3], returned[(start + 2) % SLOTS][2]} !== value)
+      fail($sformatf("register %h reads %h after a write cut at its third byte, expected %h",
+                     address, {returned[(start + 2) % SLOTS][3], returned[(start + 2) % SLOTS][2]}, value));
+  endtask
+
 endmodule

@@ -63,9 +63,10 @@ module ulc_tb_source (
     taken = ready === 1'b1;
   endtask
 
-  // beats 0 to count - 1 of a snapshot; tags go with beat 0 only
+  // beats 0 to count - 1 of a snapshot; tags go with beat 0 only, which a headless one sends without first
   task automatic snapshot(input logic [255:0] columns, input logic [5:0] snapshot_sb,
-                          input logic [3:0] snapshot_sym, input int count, output bit complete);
+                          input logic [3:0] snapshot_sym, input int count, input bit headless,
+                          output bit complete);
     bit taken;
     complete = 0;
     if (long_gap_percent > 0 && draw(100) < long_gap_percent)
@@ -73,7 +74,7 @@ module ulc_tb_source (
         idle();
     for (int n = 0; n < count; n++) begin
       if (n == 0)
-        beat(columns[63:0], 1'b1, snapshot_sb, snapshot_sym, taken);
+        beat(columns[63:0], !headless, snapshot_sb, snapshot_sym, taken);
       else
         beat(columns[64 * n +: 64], 1'b0, 6'(draw(64)), 4'(draw(16)), taken);
       if (!taken)
