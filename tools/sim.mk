@@ -10,7 +10,7 @@ BENCH_COMMON := tb/ulc_tb_pkg.sv tb/ulc_tb_ring.sv tb/ulc_tb_source.sv tb/ulc_tb
 bench_files = -f rtl/ulc_$(1)_sim.f $(BENCH_COMMON) tb/ulc_$(1)_tb.sv
 
 # runs, as the plusargs of each (the sign-off configuration lists the same)
-pol_runs := workload slots silent_then_full muted_column muted_column_shift full_zero reset_mid reset_sweep reset_random ring_mid ring_sweep
+pol_runs := workload slots silent_then_full muted_column muted_column_shift full_zero reset_mid reset_sweep reset_random ring_mid ring_sweep corners
 pol_workload := +case=workload +throughput
 pol_slots := +case=slots +seed=2 +gap=20 +stall=20
 pol_silent_then_full := +case=silent_then_full +seed=3 +gap=10 +long_gap=5 +stall=30
@@ -22,8 +22,9 @@ pol_reset_sweep := +case=reset_mid +seed=10 +sweep_step=23 +sweep_start=5 +stall
 pol_reset_random := +case=reset_mid +seed=7 +settings_first +verilator+rand+reset+2 +verilator+seed+7
 pol_ring_mid := +case=ring_mid +seed=8 +ring_resets=12 +registers +gap=10 +stall=10
 pol_ring_sweep := +case=ring_mid +seed=9 +ring_resets=100 +sweep_step=1 +ring_reset_gap=60
+pol_corners := +case=corners +seed=12 +gap=10 +stall=10
 
-top_runs := workload first_slot solver_corners skew_reset delayed_pol ring_mid reset reset_sweep reset_random ring_sweep
+top_runs := workload first_slot solver_corners skew_reset delayed_pol ring_mid reset reset_sweep reset_random ring_sweep corners
 top_workload := +case=workload +throughput
 top_first_slot := +case=first_slot +seed=2 +gap=10 +stall=10
 top_solver_corners := +case=solver_corners +seed=3 +gap=5 +stall=20
@@ -34,6 +35,7 @@ top_reset := +case=reset +seed=7 +reset_delay=30 +gap=20 +stall=20 +reset_hold=3
 top_reset_sweep := +case=reset +seed=10 +sweep_step=41 +sweep_start=9 +stall=10
 top_reset_random := +case=reset +seed=8 +settings_first +verilator+rand+reset+2 +verilator+seed+8
 top_ring_sweep := +case=skew_reset +seed=9 +ring_resets=40 +sweep_step=3 +ring_reset_gap=100
+top_corners := +case=corners +seed=11 +gap=10 +stall=10
 
 # a run that asks Verilator for a random start gets one from poppy too, for the design only
 bench_random = $(if $(findstring rand+reset,$(2)),--two-state=random:$(patsubst +seed=%,%,$(filter +seed=%,$(2))) --two-state-module ulc_$(1))
