@@ -1,6 +1,9 @@
 include = "signoff/ulc_top.limits.toml"
 design = "designs/ulc_top.json"
 
+[vars]
+pol_views = "build/flow/ulc_pol/views"
+
 [files]
 synth = "build/flow/ulc_top/synth/netlist.v"
 def = "build/flow/ulc_top/final.def"
@@ -14,10 +17,12 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# the routed partition's views; CI's early check points pol_views at the placed abstract
 [[macro]]
 name = "ulc_pol"
-lef = "build/flow/ulc_pol/abstract/ulc_pol.lef"
-lib = { slow = "build/flow/ulc_pol/abstract/ulc_pol_slow.lib", typical = "build/flow/ulc_pol/abstract/ulc_pol_typical.lib", fast = "build/flow/ulc_pol/abstract/ulc_pol_fast.lib" }
+lef = "$pol_views/ulc_pol.lef"
+gds = "build/flow/ulc_pol/final.gds"
+lib = { slow = "$pol_views/ulc_pol_slow.lib", typical = "$pol_views/ulc_pol_typical.lib", fast = "$pol_views/ulc_pol_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -40,6 +45,12 @@ reason = "scan chains are stitched after global placement; the RTL ties the scan
 scheme = "synchroniser"
 from = ["u_ring.cfg_ack", "u_ring.cfg_req", "u_ring.cfg_valid", "u_ring.stat_ack", "u_ring.stat_req"]
 reason = "four-phase handshake levels of the settings and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_pol*.rst_n", "u_pol*.ring_rst_n"]
+reason = "each partition synchronizes both reset pins inside with its own two-flop synchronizers, which its own sign-off checks"
 
 [[crossing]]
 scheme = "reset"
