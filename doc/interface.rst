@@ -205,7 +205,11 @@ later. No transfer is taken from the cycle in which a ready falls.
   reset value from a ring reset.
 
 Both together (each at its own minimum): as both alone. The core waits for the
-ring to leave reset before it can fetch its settings and initialize.
+ring to leave reset before it can fetch its settings and initialize. To that
+end each ring node also samples ``ring_rst_n`` on ``clk`` and takes no settings
+while the pin is low, because until the ring's own reset has acted, its side of
+the handshake runs from its power-up state and could offer a setting that was
+never reset.
 
 Requests that meet
 ------------------

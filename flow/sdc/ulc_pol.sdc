@@ -97,7 +97,7 @@ set_input_delay {*}$at_ring 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n enters the ring's reset synchronizer alone
+# ring_rst_n enters the ring's reset synchronizer and the core's release synchronizer of the ring node
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports ring_rst_n]

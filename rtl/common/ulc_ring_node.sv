@@ -253,6 +253,7 @@ module ulc_ring_node #(
 
   // settings transfer, core side
   logic cfg_req_sync;
+  logic ring_released;
 
   ulc_sync u_cfg_req_sync (
     .clk(clk),
@@ -260,7 +261,15 @@ module ulc_ring_node #(
     .q  (cfg_req_sync)
   );
 
-  assign cfg_take = core_rst_n && cfg_req_sync && !cfg_ack;
+  // the core takes no settings while ring_rst_n is low, because until the ring's own reset
+  // acts the ring side runs from its power-up state and can send a setting that was never reset
+  ulc_sync u_ring_release_sync (
+    .clk(clk),
+    .d  (ring_rst_n),
+    .q  (ring_released)
+  );
+
+  assign cfg_take = core_rst_n && ring_released && cfg_req_sync && !cfg_ack;
 
   // the acknowledge is high in reset, so a transfer that started before the core reset is never taken
   always_ff @(posedge clk) begin
