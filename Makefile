@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include tools/sim.mk
 -include flow/backend.mk
+include tools/checks.mk
 
 .PHONY: help ci model-test cases
 

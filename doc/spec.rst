@@ -294,9 +294,9 @@ first snapshot received, so that after a reset in mid-traffic both
 polarizations of a group restart on a run boundary.
 
 Floorplan. The partition is about as tall as wide and starts at 52%
-utilization of cells and macros over the core. The working SRAM stands on the
-west edge, mirrored so that its pin face looks east, and the frozen SRAM on the
-east edge with its pin face looking west. The datapath runs north to south
+utilization of cells and macros over the core. The frozen SRAM stands on the
+west edge, mirrored so that its pin face looks east, and the working SRAM on
+the east edge with its pin face looking west. The datapath runs north to south
 between them: input buffers under the ``fe_*`` pins, state registers and
 multiplier pool in the centre, the beam output at the south edge above the
 ``bm_*`` pins. The ring enters on the east edge and leaves on the west edge.

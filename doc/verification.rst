@@ -467,3 +467,104 @@ Both failed on an expected record with one data bit inverted (in
 ``pol_slots`` and ``top_first_slot``), and the partition bench on a register
 check with a wrong ``TAGERR``, on a stimulus file without its end record and on
 a missing case file. Every one ended in ``BENCH FAIL`` in both simulators.
+
+Own checks
+----------
+
+Three scripts cover what the sign-off command does not. Each writes its
+results under ``build/checks`` and fails when it cannot run. The targets are
+kept in ``tools/checks.mk``.
+
+==================  ===========================================  ==========================
+target              script                                       inputs
+==================  ===========================================  ==========================
+``scan-flush``      ``scripts/scan_flush.py``,                   routed ``final.v`` of both
+                    ``tests/scan/scan_harness.sv``               levels
+``x-check``         ``scripts/x_check.py``,                      RTL of both levels
+                    ``tests/xcheck/x_harness.sv``
+``flat-timing``     ``scripts/flat_timing.py``,                  routed netlists and the
+                    ``scripts/flat_timing.tcl``                  flow's SPEF of both levels
+==================  ===========================================  ==========================
+
+Scan flush
+~~~~~~~~~~
+
+The chains are traced in the routed netlists from each ``scan_in`` through
+buffers and inverters to the ``SI`` pin of the next ``SDFH`` flop, and on from
+its ``QN``, until a ``scan_out`` is reached. A branch or a break stops the
+script. At the top a chain that enters ``u_polp`` continues with that
+partition's chain. Cell models are written from the typical Liberty files of
+all three Vt flavours by Yosys, and the clock gate and SRAMs use the models in
+``rtl/models``. Verilator then runs each level with ``scan_en`` high and both
+clocks at 10 ns. Every chain gets a 0011 pattern with a phase of its own for
+its length plus 32 cycles, then a walking one at a place of its own, and
+``scan_out`` must repeat ``scan_in`` exactly the chain length later, inverted
+where the chain has an odd number of inverting stages.
+
+=========  ======================  ======================  =============
+level      chains on ``clk``       chain on ``ring_clk``   polarity
+=========  ======================  ======================  =============
+partition  1,326, 1,326, 1,324     104                     true
+top        1,775, 1,775, 1,775     123                     inverted
+=========  ======================  ======================  =============
+
+At the top, ports 0 to 15 carry the partitions' chains with the same lengths
+(4,080 flops each), and ports 16 to 19 the top's own 5,448 flops. Every chain
+passed, with no wrong cycle. Both levels took about four minutes with two
+build threads, most of it in the build of the top.
+With the scan enable of one flop of the partition's ring chain tied low in a
+copy of the netlist, 109 of 2,748 cycles of port 3 were wrong and the check
+failed. Capture, the reset values seen by a shift and timing are not checked.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+Each level's RTL runs in the simulator in four states from an all-X start.
+Both resets are low from time 0 for their minimum (8 ``clk`` cycles at
+1.01725 ns, 4 ``ring_clk`` cycles at 10 ns) and then released, and the run
+goes on for 400 ``clk`` cycles with every input idle (valids low, readies
+high). From the second edge of each clock, every ``fe_ready``, ``bm_valid``,
+``fhG_valid`` and ``scan_out`` is sampled at each falling ``clk`` edge, and
+``ring_out_sof`` at each falling ``ring_clk`` edge. Data outputs are not
+checked.
+
+The partition passes. The top fails at one sample: ``ring_out_sof`` is
+unknown between the second and third ``ring_clk`` edges. It comes from the
+register of ``ulc_ring_ret``, which its synchronized reset clears only at the
+third edge, and until then it passes on the partitions' unknown start of
+frame. The partition passes the same sample only because an unknown reset in
+an ``if`` takes the ``else`` branch, where ``ring_in_sof`` is 0. Either the
+reset of the returning node or the edge from which the check counts has to
+change. A copy of the partition's RTL in which ``out_valid`` holds its value
+in reset failed from the tenth edge, as expected.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's ``final.v`` and the partition's are linked as one design, the top's
+SPEF is read, and the partition's SPEF is read once for each of ``u_pol0`` to
+``u_pol3``. The SPEF is the flow's own extraction, not sign-off's. The clocks
+are propagated, and ``flow/sdc/ulc_top.sdc`` is read after the clock tree is
+marked as built, so that the port budgets count from the built tree. Each
+corner and mode is a session of its own, two at a time. Setup is timed at SS
+and hold at SS and FF. The check fails on any negative slack, and also when
+``build/signoff/ulc_top/report.json`` is missing, because the comparison is
+part of its result.
+
+======  =====  =====  ============  ======================
+corner  mode   check  flat WNS, ns  hierarchical sign-off
+======  =====  =====  ============  ======================
+SS      func   setup  0.0675        0.1009
+SS      func   hold   0.0185        0.0193
+SS      shift  setup  0.2640        0.3421
+SS      shift  hold   0.0185        0.0193
+FF      func   hold   0.0098        0.0097
+FF      shift  hold   0.0098        0.0097
+======  =====  =====  ============  ======================
+
+TNS is zero everywhere. Flat setup is 33 ps worse in ``func``, on a path
+inside a partition's reciprocal, and hold agrees within 1 ps. The parasitics
+leave 277 drivers without a net, all ``CON`` outputs of full adders at the top
+that drive nothing. A session takes about 5 s. With ``ULC_CLK_PERIOD=900`` the
+``func`` setup slack was -0.050 ns and the check failed, as it did with a
+missing partition netlist.

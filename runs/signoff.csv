@@ -1,0 +1,31 @@
+name,figure,value
+ulc_pol,bench_cycles_per_snapshot,18
+ulc_pol,cell_area_um2,3834.77
+ulc_pol,core_area_um2,12751
+ulc_pol,die_area_um2,13244.8
+ulc_pol,excepted_endpoints,244
+ulc_pol,exceptions,9
+ulc_pol,hold_slack_ns,0.009515
+ulc_pol,max_delays_ns,1
+ulc_pol,period_ns,1.01725
+ulc_pol,power_mw,15.4964
+ulc_pol,setup_slack_ns,0.073321
+ulc_pol,snapshot_rate_msps,54.6135
+ulc_pol,synth_cells,21854
+ulc_pol,timed_endpoints,17632
+ulc_pol,wire_length_um,181639
+ulc_top,bench_cycles_per_sample,18
+ulc_top,cell_area_um2,5626.26
+ulc_top,core_area_um2,74334.2
+ulc_top,die_area_um2,75773.1
+ulc_top,excepted_endpoints,340
+ulc_top,exceptions,9
+ulc_top,hold_slack_ns,0.009719
+ulc_top,max_delays_ns,1
+ulc_top,period_ns,1.01725
+ulc_top,power_mw,91.4386
+ulc_top,sample_rate_msps,54.6135
+ulc_top,setup_slack_ns,0.100864
+ulc_top,synth_cells,30031
+ulc_top,timed_endpoints,23738
+ulc_top,wire_length_um,309294
