@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+setup WNS and TNS and hold WNS at the slow corner in ps, against 1017.25 ps
+unless marked; "sign-off" rows are the sign-off command's own figures. The
+table is kept by hand from the records; ``signoff.csv`` is written by
+``signoff run --record``.
+
+=====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================
+run    level and flow            stage         WNS             TNS    hold   overflow  DRC   cells   result
+=====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================
+01     pol, N_CMUL 3             synthesis     -134.9 (est.)   --     --     --        --    28,309  over the estimate
+01     pol, N_CMUL 2             synthesis     -114.7 (est.)   --     --     --        --    23,931  N_CMUL set to 2
+02     pol                       placement     +66.1           0      --     --        --    24,497  +26.9 at 969.69
+02     top                       placement     -22.1           --     --     --        --    33,716  -69.6 at 969.69
+03     pol, three multipliers    detail route  +50.9 (grt)     0      +16.5  0         --    29,292  DRT-0073, SRAM off grid
+04     pol                       sign-off      +69.2           0      --     0         0     --      port buffers, clock slew
+05     pol                       sign-off      +74.3           0      +9.9   0         0     25,504  shift slack, gatesim
+06     top, band 25.92 um        global route  --              --     --     18,839    --    --      band too low
+06     top, band 32.40 um trial  final         +80.0           0      +10.7  0         0     --      floorplan adopted
+08     pol                       gatesim       --              --     --     --        --    --      settings at power-up
+09     pol                       sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants
+09     top                       sign-off      +100.9          0      +9.7   0         0     40,076  OPEN: levels
+=====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================
