@@ -59,7 +59,7 @@ Open, each listed in `signoff/pending`:
 - `x_check_top`: the four-state check finds the top's `ring_out_sof` unknown
   for one `ring_clk` cycle after reset from an all-X start.
 
-Not done yet: coverage in CI, RTL freeze, the rev B timing ECO and the hand-off
+Not done yet: RTL freeze, the rev B timing ECO and the hand-off
 release. The top's placement still reads the placed abstract of the partition,
 and its clock tree and routing the routed views. Power and IR figures rest on
 typical-only SRAM models and are estimates.
@@ -81,7 +81,7 @@ typical-only SRAM models and are estimates.
 
 ## Use
 
-The test command is `make ci` (about 20 minutes on 8 threads), which CI runs
+The test command is `make ci` (about 10 minutes on 8 threads), which CI runs
 through `.ci/run`. Other targets: `make place-pol` and `make place-top` run a
 level through global placement, `make bench` runs both benches in both
 simulators, and `make cases` regenerates the case files from the model.
