@@ -196,7 +196,9 @@ later. No transfer is taken from the cycle in which a ready falls.
 ``ring_rst_n`` alone (minimum 4 ``ring_clk`` cycles low):
 
 - Returns the ring registers to their reset values, clears the node pipelines
-  (``ring_out`` reads 0 with ``ring_out_sof`` low) and drops frames as above.
+  and drops frames as above. The top's ``ring_out`` reads 0 with
+  ``ring_out_sof`` low from the second ``ring_clk`` edge after ``ring_rst_n``
+  falls.
 - The core keeps its copy of the settings and its traffic. ``KEXP``, ``P0`` and
   ``RHO`` then read back their reset values while the core still uses the
   last written ones, until the next write.

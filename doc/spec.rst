@@ -314,7 +314,7 @@ unit               function
 ``ulc_solve``      regularized 2x2 MMSE solve, one per group
 ``ulc_comb``       applies the weights, ``fhN_*`` output with skid buffer, weight SRAM
 ``ulc_ring_node``  the top's own node, first on the ring
-``ulc_ring_ret``   register before ``ring_out``
+``ulc_ring_ret``   register before ``ring_out``, masked by its synchronized reset
 =================  ===========================================================
 
 Each group has one 16x16 complex multiplier, shared by the correlation (three

@@ -528,15 +528,16 @@ high). From the second edge of each clock, every ``fe_ready``, ``bm_valid``,
 ``ring_out_sof`` at each falling ``ring_clk`` edge. Data outputs are not
 checked.
 
-The partition passes. The top fails at one sample: ``ring_out_sof`` is
-unknown between the second and third ``ring_clk`` edges. It comes from the
-register of ``ulc_ring_ret``, which its synchronized reset clears only at the
-third edge, and until then it passes on the partitions' unknown start of
-frame. The partition passes the same sample only because an unknown reset in
-an ``if`` takes the ``else`` branch, where ``ring_in_sof`` is 0. Either the
-reset of the returning node or the edge from which the check counts has to
-change. A copy of the partition's RTL in which ``out_valid`` holds its value
-in reset failed from the tenth edge, as expected.
+Both levels pass. The first run failed at the top at one sample, with
+``ring_out_sof`` unknown between the second and third ``ring_clk`` edges.
+It came from the register of ``ulc_ring_ret``, which its synchronized reset
+clears only at the third edge, and until then it passed on the partitions'
+unknown start of frame. The synchronized reset now also masks the outputs of
+``ulc_ring_ret``, so they are low from the second edge. The partition's own
+node passes the same sample because an unknown reset in an ``if`` takes the
+``else`` branch, where ``ring_in_sof`` is 0. A copy of the partition's RTL in
+which ``out_valid`` holds its value in reset failed from the tenth edge, as
+expected.
 
 Flat timing
 ~~~~~~~~~~~

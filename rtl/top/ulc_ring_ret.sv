@@ -15,14 +15,22 @@ module ulc_ring_ret (
     .q  (ring_reset_n)
   );
 
+  logic [7:0] out_byte;
+  logic       out_sof;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      ring_out <= 8'h00;
-      ring_out_sof <= 1'b0;
+      out_byte <= 8'h00;
+      out_sof <= 1'b0;
     end else begin
-      ring_out <= ring_in;
-      ring_out_sof <= ring_in_sof;
+      out_byte <= ring_in;
+      out_sof <= ring_in_sof;
     end
   end
+
+  // the synchronized reset also masks the outputs, so that they are low from the second edge
+  // after ring_rst_n falls, one edge before the register itself is cleared
+  assign ring_out = out_byte & {8{ring_reset_n}};
+  assign ring_out_sof = out_sof & ring_reset_n;
 
 endmodule
