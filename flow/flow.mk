@@ -10,6 +10,8 @@ export NUM_THREADS PLATFORM_DIR FLOW_DIR PYTHON
 
 POL := $(FLOW_OUT)/ulc_pol
 TOP := $(FLOW_OUT)/ulc_top
+# the top is built on the routed partition's views; POL_VIEWS=abstract starts it from the placed partition
+POL_VIEWS ?= views
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(foreach flavour,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -42,7 +44,7 @@ $(FLOW_OUT)/%/synth.sum: FORCE
 	$(call refresh_sum,$(SYNTH_INPUTS_$*) $(FLOW_DIR)/sdc/$*.sdc $(FLOW_DIR)/flow.mk tools/synth.tcl tools/tools.mk)
 
 SYNTH_INPUTS_ulc_pol = $(call rtl_inputs,ulc_pol,rtl/pol rtl/common)
-SYNTH_INPUTS_ulc_top = $(call rtl_inputs,ulc_top,rtl/top rtl/common) $(POL)/abstract.sum
+SYNTH_INPUTS_ulc_top = $(call rtl_inputs,ulc_top,rtl/top rtl/common) $(POL)/$(POL_VIEWS).sum
 
 $(FLOW_OUT)/%/synth/netlist.v: $(FLOW_OUT)/%/synth.sum
 	@mkdir -p $(@D)
@@ -57,14 +59,14 @@ $(FLOW_OUT)/%/synth/netlist.v: $(FLOW_OUT)/%/synth.sum
 MACROS_ulc_pol := fakeram7_64x256
 MACROS_ulc_top := fakeram7_128x64
 MACRO_LIBS_ulc_pol := $(LIB_DIR)/fakeram7_64x256.lib
-MACRO_LIBS_ulc_top := $(POL)/abstract/ulc_pol_slow.lib $(LIB_DIR)/fakeram7_128x64.lib
+MACRO_LIBS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol_slow.lib $(LIB_DIR)/fakeram7_128x64.lib
 MACRO_LEFS_ulc_pol := $(LEF_DIR)/fakeram7_64x256.lef
-MACRO_LEFS_ulc_top := $(POL)/abstract/ulc_pol.lef $(LEF_DIR)/fakeram7_128x64.lef
+MACRO_LEFS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol.lef $(LEF_DIR)/fakeram7_128x64.lef
 BLACKBOXES_ulc_top := ulc_pol
-BLOCK_LEFS_ulc_top := $(POL)/abstract/ulc_pol.lef
-BLOCK_LIBS_ulc_top := $(POL)/abstract/ulc_pol_CORNER.lib
+BLOCK_LEFS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol.lef
+BLOCK_LIBS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol_CORNER.lib
 PIN_ARGS_ulc_pol = --macro-lef $(LEF_DIR)/fakeram7_64x256.lef
-PIN_ARGS_ulc_top = --block-lef $(POL)/abstract/ulc_pol.lef
+PIN_ARGS_ulc_top = --block-lef $(POL)/$(POL_VIEWS)/ulc_pol.lef
 
 # layout stages: floorplan (outline, rows, macros, pins, taps), power grid, scan swap
 stage_env = LEVEL=$(1) LEVEL_OUT=$(FLOW_OUT)/$(1) SDC_FILE=$(FLOW_DIR)/sdc/$(1).sdc MACRO_NAMES="$(MACROS_$(1))" \
@@ -74,7 +76,7 @@ $(FLOW_OUT)/%/floorplan.sum: FORCE $(FLOW_OUT)/%/synth/netlist.v
 	$(call refresh_sum,$(FLOW_OUT)/$*/synth/netlist.v $(FLOOR_INPUTS_$*) $(FLOORPLAN_SCRIPTS) \
 	    $(FLOW_DIR)/scripts/macros_$*.tcl $(FLOW_DIR)/scripts/pdn_$*.tcl $(FLOW_DIR)/config/$*.tcl $(FLOW_DIR)/sdc/$*.sdc)
 
-FLOOR_INPUTS_ulc_top = $(POL)/abstract.sum
+FLOOR_INPUTS_ulc_top = $(POL)/$(POL_VIEWS).sum
 
 $(FLOW_OUT)/%/2_3_scan.odb: $(FLOW_OUT)/%/floorplan.sum
 	@echo floorplan of $*
@@ -122,8 +124,8 @@ synth-top: $(TOP)/synth/netlist.v
 floorplan-top: $(TOP)/2_3_scan.odb
 place-top: $(TOP)/3_2_place.odb
 
-# the top reads the partition's abstract, so its sums follow it
-$(TOP)/synth.sum $(TOP)/floorplan.sum: $(POL)/abstract/ulc_pol.lef
+# the top reads the partition's views, so its sums follow them
+$(TOP)/synth.sum $(TOP)/floorplan.sum: $(POL)/$(POL_VIEWS)/ulc_pol.lef
 
 # the placed netlist against the RTL, scan outputs left out and scan_en held low
 .PHONY: equiv-pol equiv-top
@@ -139,5 +141,5 @@ check-floorplan-pol: $(POL)/3_2_place.odb
 	    --floorplan $(POL)/2_3_scan.def --placed $(POL)/3_2_place.def --lef $(CELL_LEFS) --sram-lef $(MACRO_LEFS_ulc_pol)
 check-floorplan-top: $(TOP)/3_2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level ulc_top --config $(FLOW_DIR)/config/ulc_top.tcl \
-	    --floorplan $(TOP)/2_3_scan.def --placed $(TOP)/3_2_place.def --lef $(CELL_LEFS) $(POL)/abstract/ulc_pol.lef \
+	    --floorplan $(TOP)/2_3_scan.def --placed $(TOP)/3_2_place.def --lef $(CELL_LEFS) $(POL)/$(POL_VIEWS)/ulc_pol.lef \
 	    --sram-lef $(LEF_DIR)/fakeram7_128x64.lef

@@ -33,7 +33,7 @@ step equiv-pol make equiv-pol NUM_THREADS="$threads"
 step floorplan-pol make check-floorplan-pol
 step early-pol signoff run signoff/ulc_pol.toml --early build/flow/ulc_pol/3_2_place.def --out build/signoff/ci_pol_early
 step synth-top make synth-top NUM_THREADS="$threads"
-step early-top signoff run signoff/ulc_top.toml --early build/flow/ulc_top/synth/netlist.v -D pol_views=build/flow/ulc_pol/abstract --out build/signoff/ci_top_early
+step early-top signoff run signoff/ulc_top.toml --early build/flow/ulc_top/synth/netlist.v --out build/signoff/ci_top_early
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -17,7 +17,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
-# the routed partition's views; CI's early check points pol_views at the placed abstract
+# the routed partition's views
 [[macro]]
 name = "ulc_pol"
 lef = "$pol_views/ulc_pol.lef"
