@@ -11,7 +11,7 @@ accumulates their 2x2 correlation per subband and slot, solves a regularized
 copies of the partition ``ulc_pol`` and the top level ``ulc_top``.
 
 Ports, handshakes, the control ring, the register map and the resets are given
-in the interface specification (doc/interface.rst). This document gives the
+in the interface specification. This document gives the
 structure, the arithmetic, the schedules and the physical plan.
 
 Names
@@ -442,3 +442,11 @@ static IR drop         1.5% inside the partition and 1.5% in the top; 2.0 mW per
 port delays            front end 40% in, fronthaul 45% out, ring 5.0 ns, scan 40% in and 45% out of 10 ns
 uncertainty            setup 30 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C, hold also at FF
 =====================  ==========================================================
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 1796646, the last change being the
+reset mask of ``ulc_ring_ret`` that the four-state check asked for. A later RTL
+change needs a reason from a report, a review or a failing test, and is listed
+here with it. Rev B changes no RTL.

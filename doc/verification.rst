@@ -471,20 +471,29 @@ a missing case file. Every one ended in ``BENCH FAIL`` in both simulators.
 Own checks
 ----------
 
-Three scripts cover what the sign-off command does not. Each writes its
-results under ``build/checks`` and fails when it cannot run. The targets are
-kept in ``tools/checks.mk``.
+These scripts cover what the sign-off command does not. Each writes its
+results under ``build/checks`` or prints them, and fails when it cannot run.
+The targets that call a tool are kept in ``tools/checks.mk``, the others in the
+``Makefile``. ``make signoff`` runs all of them after the sign-off command.
 
-==================  ===========================================  ==========================
-target              script                                       inputs
-==================  ===========================================  ==========================
-``scan-flush``      ``scripts/scan_flush.py``,                   routed ``final.v`` of both
-                    ``tests/scan/scan_harness.sv``               levels
-``x-check``         ``scripts/x_check.py``,                      RTL of both levels
-                    ``tests/xcheck/x_harness.sv``
-``flat-timing``     ``scripts/flat_timing.py``,                  routed netlists and the
-                    ``scripts/flat_timing.tcl``                  flow's SPEF of both levels
-==================  ===========================================  ==========================
+=====================  ===========================================  ==========================
+target                 script                                       inputs
+=====================  ===========================================  ==========================
+``scan-flush``         ``scripts/scan_flush.py``,                   routed ``final.v`` of both
+                       ``tests/scan/scan_harness.sv``               levels
+``x-check``            ``scripts/x_check.py``,                      RTL of both levels
+                       ``tests/xcheck/x_harness.sv``
+``flat-timing``        ``scripts/flat_timing.py``,                  routed netlists and the
+                       ``scripts/flat_timing.tcl``                  flow's SPEF of both levels
+``port-clocks``        ``scripts/port_clocks.py``,                  as flat timing
+                       ``scripts/port_clocks.tcl``
+``vt-share``           ``scripts/vt_share.py``                      routed ``final.v`` of both
+                                                                    levels
+``ir-split``           ``scripts/ir_split.py``                      sign-off's drop analysis of
+                                                                    both levels
+``check-floorplan-*``  ``scripts/check_floorplan.py``               floorplan and placed DEF,
+                                                                    flow settings
+=====================  ===========================================  ==========================
 
 Scan flush
 ~~~~~~~~~~
@@ -569,3 +578,111 @@ leave 277 drivers without a net, all ``CON`` outputs of full adders at the top
 that drive nothing. A session takes about 5 s. With ``ULC_CLK_PERIOD=900`` the
 ``func`` setup slack was -0.050 ns and the check failed, as it did with a
 missing partition netlist.
+
+Clocks at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock tree balances the registers that meet partition pins to the
+partition's insertion delay as its timing views give it. Sign-off checks the
+skew of the port registers within each level but not across the boundary, so
+``make port-clocks`` (``scripts/port_clocks.py`` with
+``scripts/port_clocks.tcl``) compares the clock arrival on the two sides of
+every partition's pins. The design is loaded as for flat timing, in ``func``,
+with one timer run for SS and one for FF, side by side.
+
+For each of ``u_pol0`` to ``u_pol3``, the port registers are the registers
+inside the instance whose data input is reached from a partition input, or
+whose output reaches a partition output, through combinational logic only.
+The registers at the other end of those paths form the outside set. On ``clk``
+they are all the top's own (``u_bm_pipe*`` and ``u_reset_sync``). The ring
+hops straight from one partition to the next, so on ``ring_clk`` the outside
+set also holds the ring registers of the neighbouring partitions, and for
+``u_pol1`` and ``u_pol2`` it holds nothing else. The top's own ring registers
+(``u_ring``, ``u_ring_ret``) meet only ``u_pol3`` and ``u_pol0``. The arrival
+of a register is the mean of the early and late arrival of the rising edge at
+its clock pin, counted from the clock port. With the symmetric 5% derate this
+is close to the underated latency. Macros and clock gates are not counted.
+
+The scan ports (``scan_in``, ``scan_out``, ``scan_en``) are left out, because
+their paths are timed only in ``shift`` at a period of 10 ns. The reset inputs
+are left out too, because their bound ignores clock latency.
+
+Sign-off holds the port registers within one level on ASAP7 to 5% of the
+period or 30 ps of their mean, and the project takes the same 30 ps across
+the boundary. The check fails when the mean of the outside set differs from
+the mean of the port registers by more than 30 ps for any instance and clock,
+at either corner, for paths into the partition, out of it or both together. It
+also fails when an input file is missing, when the timer exits with a code
+other than 0 or runs past its time-out, when the log has an error or a "not
+found" line, when a set has no register, when a figure does not parse or is not
+finite, and when a netlist or SPEF changes during the run.
+
+The figures below are from the layouts of commit ``c1d18fa``, with the flow's
+own extraction, not sign-off's. Figures and logs are written under
+``build/checks/port_clocks``. Times are in ps, and the difference is the
+outside mean less the partition mean, for both directions together.
+
+======  ========  ========  =====  =====  =====  =====  =====  ===  =====  =====  =====  ==========
+                            port registers              outside
+------  --------  --------  --------------------------  -------------------------------  ----------
+corner  instance  clock     count  min    mean   max    count  top  min    mean   max    difference
+======  ========  ========  =====  =====  =====  =====  =====  ===  =====  =====  =====  ==========
+SS      u_pol0    clk       164    287.2  291.0  297.8  45     45   286.3  288.4  294.1  -2.6
+SS      u_pol0    ring_clk  50     259.9  260.4  260.8  18     9    254.5  264.1  274.8  3.8
+SS      u_pol1    clk       164    283.7  287.5  294.4  45     45   294.1  295.2  296.8  7.7
+SS      u_pol1    ring_clk  50     254.3  254.8  255.3  59     0    256.7  259.8  260.8  5.0
+SS      u_pol2    clk       164    290.0  293.7  300.6  45     45   289.7  293.3  304.5  -0.4
+SS      u_pol2    ring_clk  50     256.6  257.0  257.5  59     0    254.3  255.1  257.2  -1.9
+SS      u_pol3    clk       164    290.5  294.3  301.1  45     45   292.1  293.3  294.7  -1.0
+SS      u_pol3    ring_clk  50     256.4  256.9  257.3  59     9    256.6  259.6  274.2  2.8
+FF      u_pol0    clk       164    173.6  177.7  180.0  45     45   166.3  168.0  173.2  -9.7
+FF      u_pol0    ring_clk  50     167.1  167.7  168.1  18     9    160.9  166.8  173.9  -0.8
+FF      u_pol1    clk       164    168.7  172.8  175.1  45     45   172.6  173.3  174.5  0.6
+FF      u_pol1    ring_clk  50     160.5  161.1  161.6  59     0    165.7  167.4  168.1  6.3
+FF      u_pol2    clk       164    174.8  178.9  181.2  45     45   167.2  168.5  174.4  -10.4
+FF      u_pol2    ring_clk  50     165.2  165.9  166.3  59     0    160.5  161.9  166.9  -3.9
+FF      u_pol3    clk       164    176.4  180.4  182.8  45     45   171.0  172.2  173.6  -8.3
+FF      u_pol3    ring_clk  50     165.9  166.6  167.0  59     9    165.2  166.8  172.4  0.3
+======  ========  ========  =====  =====  =====  =====  =====  ===  =====  =====  =====  ==========
+
+The check passes. The largest difference for one direction is 17.1 ps at SS,
+on the ring inputs of ``u_pol3``, whose launching registers in the top's
+``u_ring`` are later than the partition's ring registers. At FF the top's
+``clk`` registers are up to 11.4 ps earlier than the partitions' port
+registers, while at SS the differences on ``clk`` stay within 8.6 ps. Both
+runs together take about 8 s.
+
+With ``PORT_CLOCKS_ARGS="--inject tests/port_clocks/skewed.tcl"``, the file is
+sourced after the constraints and sets 60 ps more on the wire from the top's
+clock leaf buffer into the root buffer of ``u_pol0``. The mean arrival at the
+port registers of ``u_pol0`` rose by 60.0 ps at both corners, and the
+difference on ``clk`` became -62.6 ps at SS and -69.7 ps at FF. The check
+failed on ``u_pol0`` and ``clk`` alone, in every direction and at both corners.
+It also failed with a missing partition netlist, a timer that exited with 1, a
+time-out, a ``get_pins`` of a missing pin in an injected file, a register whose
+clock was stopped by case analysis (arrival not finite), a figures file with a
+bad value or with no registers, and a netlist touched during the run.
+
+SLVT share
+~~~~~~~~~~
+
+``make vt-share`` counts the standard cells of each level's routed netlist by
+Vt flavour, the top without its partitions and SRAMs, and fails when SLVT cells
+are more than 28% of a level's cells, the plan's bound at rev A. An instance of
+a cell that is neither a standard cell nor a listed macro fails it, as does a
+missing netlist. ``tests/test_vt_share.py`` runs it on
+``tests/cases/vt_share``, where a five-cell netlist with two SLVT cells fails
+at 40.0% and a cell of another library is refused.
+
+IR drop between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add, and the specification's 3% per rail is
+shared as 1.5% in each. Sign-off holds each level to its share. ``make
+ir-split`` adds, for each rail, the partition's worst drop from its own
+analysis to the top's worst drop at the supply pins of ``u_pol0`` to
+``u_pol3``, and fails above 3%. It reads the voltage files that sign-off
+writes (``build/signoff/LEVEL/ir``), and fails when one is missing, has no
+partition pin or does not reach the 0.7 V supply of the analysis.
+``tests/test_ir_split.py`` makes it fail on ``tests/cases/ir_split``, where
+2.14% and 1.43% add to 3.57% on VDD.
