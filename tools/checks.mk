@@ -26,3 +26,10 @@ SCAN_ARGS ?=
 .PHONY: scan-flush
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --jobs $(CHECK_THREADS) --out $(CHECKS_DIR)/scan_flush $(SCAN_ARGS)
+
+# clock arrival at the port registers on both sides of each partition's pins, one timer session a corner
+PORT_CLOCKS_ARGS ?=
+
+.PHONY: port-clocks
+port-clocks:
+	$(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --out $(CHECKS_DIR)/port_clocks $(PORT_CLOCKS_ARGS)
