@@ -8,16 +8,30 @@ include tools/sim.mk
 -include flow/backend.mk
 include tools/checks.mk
 
-.PHONY: help ci model-test cases
+.PHONY: help ci signoff model-test cases vt-share ir-split
 
 help:
 	@echo "make ci            checks that every landing runs (about 20 minutes)"
+	@echo "make signoff       both levels from RTL to GDS, sign-off and the own checks (about 45 minutes)"
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
+
+signoff:
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
+
+# SLVT share of each level's own cells, against the plan's 28% at rev A
+VT_MAX_PCT ?= 28
+vt-share: $(POL)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON) scripts/vt_share.py --max-pct $(VT_MAX_PCT) --macro 'fakeram7_\w+' --macro ulc_pol \
+	    ulc_pol=$(POL)/final.v ulc_top=$(TOP)/final.v
+
+# static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
+ir-split:
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol --top build/signoff/ulc_top --max-pct 3.0
 
 model-test:
 	$(PYTHON) model/test_model.py
