@@ -561,23 +561,24 @@ and hold at SS and FF. The check fails on any negative slack, and also when
 ``build/signoff/ulc_top/report.json`` is missing, because the comparison is
 part of its result.
 
+The figures are from the ``make signoff`` run of commit 3a27542.
+
 ======  =====  =====  ============  ======================
 corner  mode   check  flat WNS, ns  hierarchical sign-off
 ======  =====  =====  ============  ======================
-SS      func   setup  0.0675        0.1009
-SS      func   hold   0.0185        0.0193
-SS      shift  setup  0.2640        0.3421
-SS      shift  hold   0.0185        0.0193
-FF      func   hold   0.0098        0.0097
-FF      shift  hold   0.0098        0.0097
+SS      func   setup  0.0661        0.0738
+SS      func   hold   0.0189        0.0208
+SS      shift  setup  0.2341        0.2263
+SS      shift  hold   0.0189        0.0208
+FF      func   hold   0.0086        0.0095
+FF      shift  hold   0.0086        0.0095
 ======  =====  =====  ============  ======================
 
-TNS is zero everywhere. Flat setup is 33 ps worse in ``func``, on a path
-inside a partition's reciprocal, and hold agrees within 1 ps. The parasitics
-leave 277 drivers without a net, all ``CON`` outputs of full adders at the top
-that drive nothing. A session takes about 5 s. With ``ULC_CLK_PERIOD=900`` the
-``func`` setup slack was -0.050 ns and the check failed, as it did with a
-missing partition netlist.
+TNS is zero everywhere. Flat setup in ``func`` is 7.7 ps worse than the
+hierarchical figure, and hold at FF 0.9 ps worse. A session takes about 5 s.
+With ``ULC_CLK_PERIOD=969.69``, the rev B clock, flat setup is +18.6 ps. With
+``ULC_CLK_PERIOD=900`` the ``func`` setup slack was -0.050 ns and the check
+failed, as it did with a missing partition netlist.
 
 Clocks at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,8 +618,8 @@ other than 0 or runs past its time-out, when the log has an error or a "not
 found" line, when a set has no register, when a figure does not parse or is not
 finite, and when a netlist or SPEF changes during the run.
 
-The figures below are from the layouts of commit ``c1d18fa``, with the flow's
-own extraction, not sign-off's. Figures and logs are written under
+The figures below are from the ``make signoff`` run of commit 3a27542, with the
+flow's own extraction, not sign-off's. Figures and logs are written under
 ``build/checks/port_clocks``. Times are in ps, and the difference is the
 outside mean less the partition mean, for both directions together.
 

@@ -15,17 +15,17 @@ ulc_pol,synth_cells,21854
 ulc_pol,timed_endpoints,17632
 ulc_pol,wire_length_um,181639
 ulc_top,bench_cycles_per_sample,18
-ulc_top,cell_area_um2,5626.26
+ulc_top,cell_area_um2,5592.45
 ulc_top,core_area_um2,74334.2
 ulc_top,die_area_um2,75773.1
 ulc_top,excepted_endpoints,340
 ulc_top,exceptions,9
-ulc_top,hold_slack_ns,0.009719
+ulc_top,hold_slack_ns,0.00949
 ulc_top,max_delays_ns,1
 ulc_top,period_ns,1.01725
-ulc_top,power_mw,91.4386
+ulc_top,power_mw,91.4551
 ulc_top,sample_rate_msps,54.6135
-ulc_top,setup_slack_ns,0.100864
-ulc_top,synth_cells,30031
+ulc_top,setup_slack_ns,0.073759
+ulc_top,synth_cells,29932
 ulc_top,timed_endpoints,23738
-ulc_top,wire_length_um,309294
+ulc_top,wire_length_um,295849

@@ -12,57 +12,59 @@ timing ECO on the routed databases.
 
 ![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs](doc/layout_top.png)
 
-The routed top (524 x 145 um), drawn by `make picture-top` (`flow/scripts/picture.tcl`) at commit fa809a1. `doc/layout_pol.png` shows one partition.
+The routed top (524 x 145 um), drawn by `make picture-top` (`flow/scripts/picture.tcl`) in the `make signoff` run of commit 3a27542. `doc/layout_pol.png` shows one partition.
 
-The design is **not signed off**. Both levels reach GDS, and the sign-off
-command gives SIGNOFF OPEN at each: the partition passes 27 checks with its
-mutant score pending, and the top passes 28 with its `levels` check open behind
-the partition. Rev B's timing ECO has not started.
+The design is **not signed off**. `make signoff` on a clean checkout of commit
+3a27542 takes both levels to GDS and gives SIGNOFF OPEN at each: the
+partition's mutant score is pending, and the top's `levels` check is open
+behind the partition. Every own check passes. The RTL is frozen at commit
+1796646. Rev B's timing ECO has not started.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs `signoff run signoff/ulc_pol.toml --record` and
-`signoff run signoff/ulc_top.toml --record` on commit fa809a1 (recorded in
-`runs/signoff.csv`) unless the source column says otherwise.
+Figures are from the `make signoff` run of commit 3a27542 on a clean checkout
+(whole sign-off of each level with `--record`, written to `runs/signoff.csv`;
+record in `runs/10-release-run.rst`), unless the source column says otherwise.
 
 | target | specification | partition `ulc_pol` | top `ulc_top` | source |
 |---|---|---|---|---|
-| core clock, rev A | 983.04 MHz (1.01725 ns), SS, 5% OCV, 30 ps | setup +73.3 ps | setup +100.9 ps | sign-off, func |
-| hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +9.7 ps (FF) | sign-off |
-| scan shift | 100 MHz | setup +761 ps | setup +342 ps | sign-off, shift |
-| flat timing across the hierarchy | no negative slack | | setup +67.5 ps, hold +9.8 ps | `make flat-timing` |
-| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +20.0 ps | +45.2 ps | flow report at 6_final, not sign-off; ECO not started |
+| core clock, rev A | 983.04 MHz (1.01725 ns), SS, 5% OCV, 30 ps | setup +73.3 ps | setup +73.8 ps | sign-off, func |
+| hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +9.5 ps (FF) | sign-off |
+| scan shift | 100 MHz | setup +761 ps | setup +226 ps | sign-off, shift |
+| flat timing across the hierarchy | no negative slack | | setup +66.1 ps, hold +8.6 ps | `make flat-timing` |
+| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +20.0 ps | +18.6 ps, flat +18.6 ps | flow report at 6_final and flat timing at 0.96969 ns, not sign-off; ECO not started |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 54.6 M/s | bench workload runs |
-| cells | about 25,000 / 16,000 own | 21,854 synthesized (`N_CMUL` = 2) | 30,031 own, 117,417 at all levels | sign-off size, levels |
-| SLVT share | at most 28% at rev A | 16.8% | 4.4% | placement reports |
-| utilization | partition 52% at the start | 52.0% at floorplan, 54.8% routed | | flow reports |
-| outline | strip about 4:1, channels at most 10 um | 123.9 x 106.9 um | 523.6 x 144.7 um, 3.62:1, channels 8.15 um | floorplan |
-| static IR drop | 1.5% a level | 0.28% | 0.80% | sign-off |
-| power (workload, TT) | | 15.5 mW | 91.4 mW | sign-off, estimate (typical-only SRAM views) |
+| cells | about 25,000 / 16,000 own | 21,854 synthesized (`N_CMUL` = 2), 25,223 routed | 29,932 own synthesized, 117,318 at all levels | sign-off size, levels |
+| SLVT share | at most 32%, 28% at rev A | 9.9% | 8.9% | `make vt-share`, routed netlists |
+| utilization | partition 52% at the start | 52.3% at floorplan, 54.8% routed | | floorplan check, sign-off |
+| outline | strip about 4:1, channels at most 10 um | 123.9 x 106.9 um (13,245 um2) | 523.6 x 144.7 um (75,773 um2), 3.62:1, channels 8.15 um | sign-off, floorplan |
+| static IR drop | 3% per rail, 1.5% a level | 0.28% | 0.80% | sign-off |
+| IR drop of both levels | 3% per rail | VDD 0.92%, VSS 0.93% | | `make ir-split` |
+| clocks at the port registers across the pins | within 30 ps | | largest difference 17.1 ps | `make port-clocks` |
+| power (workload, TT) | | 15.5 mW | 91.5 mW | sign-off, estimate (typical-only SRAM views) |
 | DRC, LVS, routing | clean | 0, pass, 0 violations | 0, pass, 0 violations | sign-off |
+| scan chains | every chain flushes | 4 chains | 20 chains | `make scan-flush` |
+| control outputs after reset | none unknown | pass | pass | `make x-check` |
 | coverage | 90% lines and branches | 99.6% / 99.1% | 100% / 99.8% | sign-off |
 | mutants | 26 of 30, 14 of 20 | 24 of 30 (pending), 16 of 20 | 28 of 30, 17 of 20 | sign-off |
-
 
 ## Status
 
 Closed: the specification, interface and review table (doc/), the bit-exact
-model and its cases, the full RTL, both benches (16 and 15 items in sign-off),
+model and its cases, the full RTL (frozen at 1796646), both benches,
 constraints for `func` and `shift`, the flow from synthesis to GDS and views at
-both levels, and a whole sign-off of each.
+both levels with the top built on the routed partition's views, `make
+signoff`, and the own checks of scan, four-state reset, flat timing, clocks at
+the port registers, SLVT share, IR split and floorplan.
 
 Open, each listed in `signoff/pending`:
 
 - `ulc_pol:mutants:all`: 24 of 30 mutants caught, 26 needed. Five survivors
   change no output and one changes only handshake timing (runs/07-mutants.rst).
   The top's `levels` check stays open while the partition is.
-- `x_check_top`: the four-state check finds the top's `ring_out_sof` unknown
-  for one `ring_clk` cycle after reset from an all-X start.
 
-Not done yet: RTL freeze, the rev B timing ECO and the hand-off
-release. The top's placement still reads the placed abstract of the partition,
-and its clock tree and routing the routed views. Power and IR figures rest on
-typical-only SRAM models and are estimates.
+Not done yet: the rev B timing ECO and the hand-off release. Power and IR
+figures rest on typical-only SRAM models and are estimates.
 
 ## Layout of the repository
 
@@ -72,7 +74,7 @@ typical-only SRAM models and are estimates.
 | `rtl/` | SystemVerilog: `common/`, `pol/` (partition), `top/`, simulation models of the SRAMs and the clock gate in `models/` |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking testbenches of the partition and the top |
-| `tests/cases/` | case files written by `model/gen_cases.py`, and the floorplan check's bad case |
+| `tests/cases/` | case files written by `model/gen_cases.py`, and the bad inputs of the own checks |
 | `flow/` | constraints (`sdc/`), stage scripts and settings of the layout flow |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `designs/` | design descriptions for the sign-off command |
@@ -82,9 +84,12 @@ typical-only SRAM models and are estimates.
 ## Use
 
 The test command is `make ci` (about 10 minutes on 8 threads), which CI runs
-through `.ci/run`. Other targets: `make place-pol` and `make place-top` run a
-level through global placement, `make bench` runs both benches in both
-simulators, and `make cases` regenerates the case files from the model.
+through `.ci/run`. `make signoff` rebuilds both levels from a clean checkout to
+GDS and views, runs the sign-off command on each and then every own check
+(about 30 minutes on 8 threads); it fails until the design is signed off.
+Other targets: `make place-pol` and `make place-top` run a level through
+global placement, `make bench` runs both benches in both simulators, and
+`make cases` regenerates the case files from the model.
 
 Tools: the synthesis, layout, simulation and equivalence tools and how each
 step calls them are listed in `tools/README.rst`. The project also needs the
