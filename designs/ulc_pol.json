@@ -64,7 +64,7 @@
       "+case=reset_mid +seed=6 +gap=25 +stall=25 +reset_delay=40 +reset_hold=3000",
       "+case=reset_mid +seed=10 +sweep_step=23 +sweep_start=5 +stall=15",
       "+case=reset_mid +seed=7 +settings_first +verilator+rand+reset+2 +verilator+seed+7",
-      "+case=ring_mid +seed=8 +ring_resets=12 +registers +gap=10 +stall=10",
+      "+case=ring_writes +seed=8 +ring_resets=12 +registers +settings_first +ring_period_ns=0.43 +gap=10 +stall=10",
       "+case=ring_mid +seed=9 +ring_resets=100 +sweep_step=1 +ring_reset_gap=60",
       "+case=corners +seed=12 +gap=10 +stall=10"
     ]

@@ -157,10 +157,12 @@ write, or a request from the core after its reset, loads a held copy and raises
 a request level; the core takes the held copy when the synchronized request
 rises, raises its acknowledge, and the request falls once the acknowledge is
 seen. The status registers are refreshed the same way in the other direction,
-continuously, so a read returns a value at most a few microseconds old. The
-core uses a new k or rho from the next slot boundary on, so a write that
-arrives 200 ``clk`` cycles before a slot boundary applies to the whole of the
-next slot.
+continuously, so a read returns a value at most a few microseconds old. Both
+handshakes hold at any ratio of ``ring_clk`` to ``clk``, because each side
+waits for the synchronized level of the other and never for a number of its
+own cycles. The core uses a new k or rho from the next slot boundary on, so a
+write that arrives 200 ``clk`` cycles before a slot boundary applies to the
+whole of the next slot.
 
 A frame is taken whole or not at all. A node drops, byte for byte, any frame
 whose first byte arrives while it is in reset. The top's node in addition drops
@@ -193,7 +195,9 @@ later. No transfer is taken from the cycle in which a ready falls.
   ``ring_clk`` running (settings fetch and 64 SRAM writes) and the top at most
   300, before ready rises.
 
-``ring_rst_n`` alone (minimum 4 ``ring_clk`` cycles low):
+``ring_rst_n`` alone (minimum 4 ``ring_clk`` cycles low, and 2 ``clk`` cycles
+where ``ring_clk`` is the faster clock, so that the core's own sample of the pin
+sees it):
 
 - Returns the ring registers to their reset values, clears the node pipelines
   and drops frames as above. The top's ``ring_out`` reads 0 with

@@ -149,6 +149,9 @@ case                        stimulus                                            
                             of 15 read back as 10, six bad tags, six partial snapshots and  snapshots, 9, 10
                             six headless ones after complete snapshots, with ``TAGERR``,
                             ``KEXP``, ``ID`` and ``STATUS`` read back
+``pol_ring_writes``         as ``pol_ring_mid``, then six more writes of k, one a slot,     settings crossing at any clock ratio, 9, 10
+                            each seen in the beams of the slot after next, and a reset
+                            with P0 = 0x6000 and k = 7, both read back
 ``pol_corners``             updates steered onto both truncation edges of the reciprocal    tracker arithmetic, reciprocal
                             at k = 2 and onto a rounding step of W' in a fresh subband,
                             then weak users at P0 = 0xF801 with s_v from 4 to 7, each
@@ -183,7 +186,9 @@ case                        stimulus                                            
 
 The generator prints the P trajectory of the silent subband of
 ``pol_silent_then_full`` and fails if a silent update at k = 10 leaves P
-unchanged. The 32 files of the sixteen cases take about 3.4 MB.
+unchanged. It also checks that a core which missed any one k write of
+``pol_ring_writes`` would give other beams. The 34 files of the seventeen
+cases take about 3.6 MB.
 
 Testbenches
 -----------
@@ -210,10 +215,18 @@ Operation
 
 A run reads ``pol_NAME`` or ``top_NAME`` from tests/cases/ for ``+case=NAME``
 and fails if either file is missing or has no end record. ``clk`` runs at
-``+period_ns`` (1.01725 ns by default) and ``ring_clk`` at 10 ns, with a phase
-offset that moves with the seed. Inputs change at the falling edge of their
-clock, and outputs are sampled a quarter period later, so that no check depends
-on the order of events at a rising edge.
+``+period_ns`` (1.01725 ns by default) and ``ring_clk`` at ``+ring_period_ns``
+(10 ns by default), with a phase offset that moves with the seed. Inputs
+change at the falling edge of their clock, and outputs are sampled a quarter
+period later, so that no check depends on the order of events at a rising
+edge.
+
+A settings request at 10 ns lasts at least one ``ring_clk`` cycle, which
+``clk`` always samples, so only a run with the faster ring clock shows that the
+request waits for the acknowledge. When ``ring_clk`` is the faster clock, each
+ring write starts after a random 0 to n ``ring_clk`` cycles, where n + 1 ring
+cycles just cover one ``clk`` period, so that its request falls in every part
+of the ``clk`` cycle across a run.
 
 Each stream sends its own records in file order and stops at every barrier
 until the bench has carried out the barrier record. A beat is held until it is
@@ -333,6 +346,7 @@ plusarg                   effect
 ========================  ========================================================
 ``+case=NAME``            case to replay (required)
 ``+period_ns=X``          ``clk`` period, 1.01725 by default
+``+ring_period_ns=X``     ``ring_clk`` period, 10 by default
 ``+seed=N``               pacing, ring phase and reset placement
 ``+gap=P``                P percent of beats follow 1 to 3 idle cycles
 ``+long_gap=P``           P percent of snapshots follow 20 to 199 idle cycles
@@ -380,9 +394,11 @@ reset_sweep         ``+case=reset_mid +seed=10 +sweep_step=23``           resets
 reset_random        ``+case=reset_mid +seed=7 +settings_first``           resets at their minimum from a random     8, 15, random start
                     ``+verilator+rand+reset+2 +verilator+seed+7``         start (in the simulator a random
                                                                           two-state start of ``ulc_pol``)
-ring_mid            ``+case=ring_mid +seed=8 +ring_resets=12``            k changed over the ring, ``TAGERR``,      9, 10, register map
-                    ``+registers +gap=10 +stall=10``                      partial snapshots, register map, ring
-                                                                          resets alone
+ring_fast           ``+case=ring_writes +seed=8 +ring_resets=12``         ``ring_clk`` at 0.43 ns, 2.4 times as     9, 10, register map,
+                    ``+registers +settings_first``                        fast as ``clk``, with k changed in        settings crossing at any
+                    ``+ring_period_ns=0.43 +gap=10 +stall=10``            eight slots, ``TAGERR``, partial          clock ratio
+                                                                          snapshots, register map, ring resets
+                                                                          alone and P0 written before a reset
 ring_sweep          ``+case=ring_mid +seed=9 +ring_resets=100``           ``ring_rst_n`` alone in each of 100       9, 10, crossing sweep
                     ``+sweep_step=1 +ring_reset_gap=60``                  cycles behind a settings write
 corners             ``+case=corners +seed=12 +gap=10 +stall=10``          steered tracker updates, each read back   tracker arithmetic

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import math
 import os
 import random
@@ -668,6 +669,40 @@ def pol_ring_mid(case):
     case.check(0x09)
 
 
+def pol_ring_writes(case):
+    pol_ring_mid(case)
+    scene = Scene(108, signal=0.6, noise=0.02)
+    pattern = lambda sym: [(7, 48), (8, 32), (9, 16)]
+
+    # one k a slot, used by the updates of the next slot and seen in the beams of the slot after
+    missed = []
+    for k, sym in zip([3, 8, 2, 6, 9, 4, None], [7, 0, 8, 1, 9, 2, 10]):
+        if k is not None:
+            missed.append((copy.deepcopy(case.model), len(case.records), len(case.expected)))
+            case.ring_write(k=k)
+        case.traffic(scene, plan_symbols([sym], pattern))
+
+    # a core that misses any one of the writes gives other beams
+    for model, start, first in missed:
+        beams = []
+        for record in case.records[start + 1:]:
+            if record[0] == KIND_RING:
+                model.ring_write(k=record[2] >> 16 & 0xF)
+            elif record[0] == KIND_SNAPSHOT:
+                result = model.snapshot(record[3], record[4], record[2])
+                if result is not None:
+                    beams.append(m.pack_complex(result, 16))
+        assert beams != [fields & 0xFFFFFFFF for kind, fields in case.expected[first:] if kind == 1]
+    assert case.check(0x01) == 4
+
+    # settings for the next initialization
+    case.reset(p0=0x6000, k=7)
+    case.traffic(scene, plan_symbols([3, 7], pattern))
+    assert case.check(0x02) == 0x6000
+    assert case.check(0x01) == 7
+    case.check(0x09)
+
+
 # top cases
 
 def top_workload(case):
@@ -1014,6 +1049,7 @@ CASES = [
     ("pol_full_zero", False, pol_full_zero),
     ("pol_reset_mid", False, pol_reset_mid),
     ("pol_ring_mid", False, pol_ring_mid),
+    ("pol_ring_writes", False, pol_ring_writes),
     ("pol_corners", False, pol_corners),
     ("top_workload", True, top_workload),
     ("top_first_slot", True, top_first_slot),

@@ -27,7 +27,6 @@ module ulc_tb_core (
   localparam int STIMULUS_DEPTH = 131072;
   localparam int EXPECTED_DEPTH = 65536;
   localparam int SEGMENTS = 256;
-  localparam real RING_PERIOD = 10.0;
 
   // level
   bit top = 0;
@@ -43,6 +42,7 @@ module ulc_tb_core (
   string case_name = "";
   string case_folder = "tests/cases";
   real period_ns = 1.01725;
+  real ring_period_ns = 10.0;
   int seed = 1;
   int gap = 0;
   int long_gap = 0;
@@ -94,6 +94,8 @@ module ulc_tb_core (
   realtime rst_release_time = 0.0;
   realtime ring_release_time = 0.0;
   int unsigned main_state = 1;
+  int unsigned launch_state = 1;
+  int launch_spread = 0;
 
   // what the ring registers hold, and what the model takes them to hold
   logic [15:0] ring_kexp [5];
@@ -149,10 +151,10 @@ module ulc_tb_core (
     real offset;
     ring_clk = 1'b0;
     wait (clocks_go);
-    offset = 3.317 + 0.413 * (seed % 13);
+    offset = (0.3317 + 0.0413 * (seed % 13)) * ring_period_ns;
     edges = 0;
     forever begin
-      #(offset + edges * RING_PERIOD / 2.0 - $realtime);
+      #(offset + edges * ring_period_ns / 2.0 - $realtime);
       edges++;
       ring_clk = ~ring_clk;
     end
@@ -226,6 +228,7 @@ module ulc_tb_core (
       fail("no +case=NAME given");
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap));
     void'($value$plusargs("long_gap=%d", long_gap));
@@ -249,9 +252,14 @@ module ulc_tb_core (
       reset_hold = 8;
     if (period_ns <= 0.0)
       fail("+period_ns must be positive");
+    if (ring_period_ns <= 0.0)
+      fail("+ring_period_ns must be positive");
+    u_ring.set_period(ring_period_ns);
     if (case_name.len() > 4 && case_name.substr(0, 3) == prefix)
       case_name = case_name.substr(4, case_name.len() - 1);
     main_state = seed_state(seed, 1);
+    launch_state = seed_state(seed, 40);
+    launch_spread = int'($ceil(period_ns / ring_period_ns)) - 1;
   endtask
 
   task automatic load_case();
@@ -350,9 +358,15 @@ module ulc_tb_core (
     return 0;
   endfunction
 
+  // when ring_clk is the faster clock, a write starting at a clk edge would place its request
+  // in the same part of every clk cycle, so it starts up to a clk period later in ring cycles
   task automatic ring_write(input int hop, input logic [5:0] address, input logic [15:0] data);
     logic [15:0] value;
     bit acknowledged;
+    if (launch_spread > 0) begin
+      launch_state = next_random(launch_state);
+      u_ring.wait_cycles(int'(launch_state % (launch_spread + 1)));
+    end
     u_ring.transact(8'(hop), 1'b1, address, data, value, acknowledged);
     if (!acknowledged)
       fail($sformatf("write of %h to hop %0d address %h not acknowledged", data, hop, address));
@@ -549,7 +563,7 @@ module ulc_tb_core (
     logic [15:0] junk;
     repeat (4)
       @(posedge ring_clk);
-    while ($realtime - asserted < 4.0 * RING_PERIOD)
+    while ($realtime - asserted < 4.0 * ring_period_ns || $realtime - asserted < 2.0 * period_ns)
       @(posedge ring_clk);
     if (top) begin
       junk = model_rho == 16'd1000 ? 16'd2000 : 16'd1000;
@@ -565,7 +579,7 @@ module ulc_tb_core (
     u_ring.clear_pending();
 
     // the top node holds off for 8 cycles after its own release
-    while ($realtime - ring_release_time < 13.0 * RING_PERIOD)
+    while ($realtime - ring_release_time < 13.0 * ring_period_ns)
       u_ring.settle();
     if (top) begin
       expect_register(0, ADDRESS_RHO, RESET_RHO, 16'hFFFF, 0);
@@ -1024,10 +1038,10 @@ module ulc_tb_core (
             since_release = ($realtime - rst_release_time) / period_ns;
             reference = rst_release_time;
             if (ring_release_time >= reset_asserted_time) begin
-              if (ring_rst_n !== 1'b1 || $realtime - ring_release_time < 2.0 * RING_PERIOD)
+              if (ring_rst_n !== 1'b1 || $realtime - ring_release_time < 2.0 * ring_period_ns)
                 fail($sformatf("fe_ready of stream %0d rose before the ring left reset", s));
-              if (ring_release_time + 2.0 * RING_PERIOD > reference)
-                reference = ring_release_time + 2.0 * RING_PERIOD;
+              if (ring_release_time + 2.0 * ring_period_ns > reference)
+                reference = ring_release_time + 2.0 * ring_period_ns;
             end
             since_reference = ($realtime - reference) / period_ns;
             if (since_release < 64.0)
@@ -1043,8 +1057,8 @@ module ulc_tb_core (
           end
         end
         reference = rst_release_time;
-        if (ring_release_time >= reset_asserted_time && ring_release_time + 2.0 * RING_PERIOD > reference)
-          reference = ring_release_time + 2.0 * RING_PERIOD;
+        if (ring_release_time >= reset_asserted_time && ring_release_time + 2.0 * ring_period_ns > reference)
+          reference = ring_release_time + 2.0 * ring_period_ns;
         if (ring_rst_n === 1'b1 && ($realtime - reference) / period_ns > real'(ready_limit) + 1.0)
           for (int s = 0; s < stream_total; s++)
             if (!ready_seen[s])

@@ -14,6 +14,7 @@ module ulc_tb_ring (
 
   int nodes = 1;
   int latency = 1;
+  real period = 10.0;
   bit busy = 0;
   longint cycle = 0;
   int frames_sent = 0;
@@ -45,6 +46,10 @@ module ulc_tb_ring (
     latency = cycles;
   endtask
 
+  task automatic set_period(real period_ns);
+    period = period_ns;
+  endtask
+
   // drive
   always @(negedge ring_clk) begin
     if (queue_head != queue_tail) begin
@@ -69,7 +74,7 @@ module ulc_tb_ring (
 
   // sampled a quarter period after the falling edge, for the rising edge that follows
   always @(negedge ring_clk) begin
-    #2.5;
+    #(period / 4.0);
     if (ring_rst_n === 1'b0) begin
       reset_edges = reset_edges + 1;
       if (reset_edges >= 4) begin
@@ -112,11 +117,11 @@ module ulc_tb_ring (
   logic settled_reset;
   always @(posedge ring_clk) begin
     if (armed && ring_rst_n === 1'b1) begin
-      #1.25;
+      #(period / 8.0);
       settled_out = {ring_out_sof, ring_out};
       settled_reset = ring_rst_n;
       @(negedge ring_clk);
-      #2.5;
+      #(period / 4.0);
       if (settled_reset === 1'b1 && ring_rst_n === 1'b1 && {ring_out_sof, ring_out} !== settled_out)
         fail("ring_out changed between ring_clk edges");
     end
@@ -125,7 +130,7 @@ module ulc_tb_ring (
   // helpers for callers
   task automatic settle();
     @(negedge ring_clk);
-    #3;
+    #(period * 0.3);
   endtask
 
   task automatic wait_cycles(int count);
