@@ -10,7 +10,7 @@ BENCH_COMMON := tb/ulc_tb_pkg.sv tb/ulc_tb_ring.sv tb/ulc_tb_source.sv tb/ulc_tb
 bench_files = -f rtl/ulc_$(1)_sim.f $(BENCH_COMMON) tb/ulc_$(1)_tb.sv
 
 # runs, as the plusargs of each (the sign-off configuration lists the same)
-pol_runs := workload slots silent_then_full muted_column muted_column_shift full_zero reset_mid reset_sweep reset_random ring_mid ring_sweep corners
+pol_runs := workload slots silent_then_full muted_column muted_column_shift full_zero reset_mid reset_sweep reset_random ring_fast ring_sweep corners
 pol_workload := +case=workload +throughput
 pol_slots := +case=slots +seed=2 +gap=20 +stall=20
 pol_silent_then_full := +case=silent_then_full +seed=3 +gap=10 +long_gap=5 +stall=30
@@ -20,7 +20,7 @@ pol_full_zero := +case=full_zero +seed=5 +stall=10 +long_stall=400
 pol_reset_mid := +case=reset_mid +seed=6 +gap=25 +stall=25 +reset_delay=40 +reset_hold=3000
 pol_reset_sweep := +case=reset_mid +seed=10 +sweep_step=23 +sweep_start=5 +stall=15
 pol_reset_random := +case=reset_mid +seed=7 +settings_first +verilator+rand+reset+2 +verilator+seed+7
-pol_ring_mid := +case=ring_mid +seed=8 +ring_resets=12 +registers +gap=10 +stall=10
+pol_ring_fast := +case=ring_writes +seed=8 +ring_resets=12 +registers +settings_first +ring_period_ns=0.43 +gap=10 +stall=10
 pol_ring_sweep := +case=ring_mid +seed=9 +ring_resets=100 +sweep_step=1 +ring_reset_gap=60
 pol_corners := +case=corners +seed=12 +gap=10 +stall=10
 
