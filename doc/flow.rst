@@ -22,8 +22,13 @@ target                   result
 ``abstract-pol``         ``abstract/ulc_pol.lef``, ``ulc_pol_slow.lib``, ``ulc_pol_fast.lib``
 ``equiv-pol``            proof of ``3_2_place.v`` against the RTL
 ``check-floorplan-pol``  the placed partition against the floorplan and scan targets
-``synth-top`` ...        the same stages for the top, which reads the partition's abstract
+``synth-top`` ...        the same stages for the top, on the routed partition's views
 =======================  ================================================================
+
+The top is built on the views of the routed partition (``views/``), so its
+synthesis, floorplan and placement see the clock-to-output of the partition's
+built tree. ``POL_VIEWS=abstract`` builds it on the abstract of the placed
+partition instead, which serves only to start the top early.
 
 A stage runs again only when the content of its inputs changes. Each stage keeps
 a file of SHA-256 sums of its inputs (the RTL and file list, scripts, settings,
@@ -166,7 +171,7 @@ die                                 about 524.2 x 145.0 um, 3.62 to 1
 ==================================  ===============================================
 
 The ``fe*`` pins stand straight over the matching partition pins, read from
-the partition's abstract LEF. ``fh0_*`` and ``fh1_*`` are on the south edge
+the partition's LEF. ``fh0_*`` and ``fh1_*`` are on the south edge
 under their groups, ``clk`` and ``rst_n`` at its centre, and the ring, scan and
 scan enable pins on the east edge beside the band. The top routes M2 to M7.
 
