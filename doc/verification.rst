@@ -577,7 +577,7 @@ and hold at SS and FF. The check fails on any negative slack, and also when
 ``build/signoff/ulc_top/report.json`` is missing, because the comparison is
 part of its result.
 
-The figures are from the ``make signoff`` run of commit 3a27542.
+The figures are from the ``make signoff`` run of commit c656223.
 
 ======  =====  =====  ============  ======================
 corner  mode   check  flat WNS, ns  hierarchical sign-off
@@ -634,7 +634,7 @@ other than 0 or runs past its time-out, when the log has an error or a "not
 found" line, when a set has no register, when a figure does not parse or is not
 finite, and when a netlist or SPEF changes during the run.
 
-The figures below are from the ``make signoff`` run of commit 3a27542, with the
+The figures below are from the ``make signoff`` run of commit c656223, with the
 flow's own extraction, not sign-off's. Figures and logs are written under
 ``build/checks/port_clocks``. Times are in ps, and the difference is the
 outside mean less the partition mean, for both directions together.

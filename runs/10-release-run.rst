@@ -2,16 +2,18 @@ Whole run of make signoff
 =========================
 
 ``make signoff NUM_THREADS=8`` ran on a clean clone of commit 3a27542 with an
-empty ``build/`` and an empty ``HOME``, in 29 minutes. It builds the partition
-to GDS and views, then the top on the partition's routed views, runs the
-sign-off command on each level with ``--record``, and then every own check.
+empty ``build/`` and an empty ``HOME``, in 29 minutes, and again on commit
+c656223, after the bench gained the fast-ring run, in 24 minutes. It builds
+the partition to GDS and views, then the top on the partition's routed views,
+runs the sign-off command on each level with ``--record``, and then every own
+check.
 
 ==============  =======  ==============================================================
 step            time, s  result
 ==============  =======  ==============================================================
 layout-pol      70       GDS, views and picture
 layout-top      99       GDS, views and picture
-signoff-pol     435      SIGNOFF OPEN, 26 passed, open: mutants
+signoff-pol     435      SIGNOFF OPEN, 26 passed, open: mutants (24 of 30)
 signoff-top     841      SIGNOFF OPEN, 27 passed, open: levels
 floorplan-pol   2        pass, 52.3% at the floorplan
 floorplan-top   2        pass
@@ -50,6 +52,10 @@ which was always read with the routed views, moved by only 1.4 ps. With the
 clock at 0.96969 ns flat timing gives +18.6 ps of setup, the margin that
 rev B's ECO starts from, against +20.0 ps inside the partition.
 
-In the same run the sign-off command's mutant draw of the top found five
+Every figure of the second run equals the first, and so do both layout
+pictures, except the partition's mutant score, which rose from 24 to 25 of 30
+with the run ``ring_fast`` (runs/07-mutants.rst).
+
+In the first run the sign-off command's mutant draw of the top found five
 survivors, two of them in the top's own logic, and passed with 28 of 30 and
-17 of 20. The partition keeps its six survivors (runs/07-mutants.rst).
+17 of 20.

@@ -12,17 +12,17 @@ timing ECO on the routed databases.
 
 ![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs](doc/layout_top.png)
 
-The routed top (524 x 145 um), drawn by `make picture-top` (`flow/scripts/picture.tcl`) in the `make signoff` run of commit 3a27542. `doc/layout_pol.png` shows one partition.
+The routed top (524 x 145 um), drawn by `make picture-top` (`flow/scripts/picture.tcl`) in the `make signoff` run of commit c656223. `doc/layout_pol.png` shows one partition.
 
 The design is **not signed off**. `make signoff` on a clean checkout of commit
-3a27542 takes both levels to GDS and gives SIGNOFF OPEN at each: the
+c656223 takes both levels to GDS and gives SIGNOFF OPEN at each: the
 partition's mutant score is pending, and the top's `levels` check is open
 behind the partition. Every own check passes. The RTL is frozen at commit
 1796646. Rev B's timing ECO has not started.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 3a27542 on a clean checkout
+Figures are from the `make signoff` run of commit c656223 on a clean checkout
 (whole sign-off of each level with `--record`, written to `runs/signoff.csv`;
 record in `runs/10-release-run.rst`), unless the source column says otherwise.
 
@@ -46,7 +46,7 @@ record in `runs/10-release-run.rst`), unless the source column says otherwise.
 | scan chains | every chain flushes | 4 chains | 20 chains | `make scan-flush` |
 | control outputs after reset | none unknown | pass | pass | `make x-check` |
 | coverage | 90% lines and branches | 99.6% / 99.1% | 100% / 99.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 (pending), 16 of 20 | 28 of 30, 17 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (pending), 16 of 20 | 28 of 30, 17 of 20 | sign-off |
 
 ## Status
 
@@ -59,9 +59,10 @@ the port registers, SLVT share, IR split and floorplan.
 
 Open, each listed in `signoff/pending`:
 
-- `ulc_pol:mutants:all`: 24 of 30 mutants caught, 26 needed. Five survivors
-  change no output and one changes only handshake timing (runs/07-mutants.rst).
-  The top's `levels` check stays open while the partition is.
+- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. The five
+  survivors change no output, and three rounds of better tests have caught
+  every other (runs/07-mutants.rst). The top's `levels` check stays open while
+  the partition is.
 
 Not done yet: the rev B timing ECO and the hand-off release. Power and IR
 figures rest on typical-only SRAM models and are estimates.
