@@ -32,7 +32,7 @@ record in `runs/10-release-run.rst`), unless the source column says otherwise.
 | hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +9.5 ps (FF) | sign-off |
 | scan shift | 100 MHz | setup +761 ps | setup +226 ps | sign-off, shift |
 | flat timing across the hierarchy | no negative slack | | setup +66.1 ps, hold +8.6 ps | `make flat-timing` |
-| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +20.0 ps | +18.6 ps, flat +18.6 ps | flow report at 6_final and flat timing at 0.96969 ns, not sign-off; ECO not started |
+| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +25.8 ps (flow +20.0 ps) | +26.2 ps (flow +18.6 ps, flat +18.6 ps) | rev A layouts, sign-off slack check on a scratch rev B configuration (runs/11-revb-margin.rst), flow report at 6_final, flat timing; estimates, ECO not started |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 54.6 M/s | bench workload runs |
 | cells | about 25,000 / 16,000 own | 21,854 synthesized (`N_CMUL` = 2), 25,223 routed | 29,932 own synthesized, 117,318 at all levels | sign-off size, levels |
 | SLVT share | at most 32%, 28% at rev A | 9.9% | 8.9% | `make vt-share`, routed netlists |
