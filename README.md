@@ -59,8 +59,9 @@ the port registers, SLVT share, IR split and floorplan.
 
 Open, each listed in `signoff/pending`:
 
-- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. The five
-  survivors change no output, and three rounds of better tests have caught
+- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. By a reading
+  of the RTL the five survivors change no output, though no proof of the
+  sign-off command decided them, and three rounds of better tests have caught
   every other (runs/07-mutants.rst). The top's `levels` check stays open while
   the partition is.
 
