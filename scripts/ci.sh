@@ -2,24 +2,7 @@
 # every step runs; the summary line counts them and any failure fails the whole
 set -u
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== $name: FAIL ($((SECONDS - start)) s)"
-    fi
-}
+source scripts/steps.sh
 
 threads=${NUM_THREADS:-8}
 

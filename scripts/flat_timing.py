@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import os
 import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from timer_session import add_design_arguments, design_env, design_files, run_timer
 
 ROOT = Path(__file__).resolve().parent.parent
 RUNS = [("slow", "func"), ("slow", "shift"), ("fast", "func"), ("fast", "shift")]
@@ -17,26 +17,11 @@ def run_session(args, corner, mode):
     stem = args.out / f"{corner}_{mode}"
     figures = stem.with_suffix(".txt")
     figures.unlink(missing_ok=True)
-    env = dict(os.environ,
-               PLATFORM_DIR=str(args.platform),
-               TOP_DIR=str(args.top_dir),
-               POL_DIR=str(args.pol_dir),
-               SDC_FILE=str(args.sdc),
-               FLAT_CORNER=corner,
-               FLAT_MODE=mode,
-               FLAT_OUT=str(figures))
+    env = design_env(args, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=str(figures))
     command = shlex.split(args.timer) + [str(ROOT / "scripts" / "flat_timing.tcl")]
-    with open(stem.with_suffix(".log"), "w") as log:
-        try:
-            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            return corner, mode, None, f"time-out after {args.timeout} s"
-    if status != 0:
-        return corner, mode, None, f"timer exited {status}"
-    problems = check_log(stem.with_suffix(".log"))
-    if problems:
-        return corner, mode, None, problems
+    problem = run_timer(command, env, stem.with_suffix(".log"), args.timeout)
+    if problem:
+        return corner, mode, None, problem
     values = {}
     if figures.exists():
         for line in figures.read_text().splitlines():
@@ -50,33 +35,15 @@ def run_session(args, corner, mode):
     return corner, mode, numbers, None
 
 
-def check_log(path):
-    text = path.read_text(errors="replace")
-    bad = [line for line in text.splitlines()
-           if "not found" in line or line.startswith("[ERROR") or "Error:" in line]
-    if bad:
-        return "; ".join(bad[:3])
-    if "unannotated drivers" not in text:
-        return "no parasitic annotation report"
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--timer", required=True, help="timer command that runs a Tcl script")
-    parser.add_argument("--platform", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
-    parser.add_argument("--top-dir", type=Path, default=ROOT / "build/flow/ulc_top")
-    parser.add_argument("--pol-dir", type=Path, default=ROOT / "build/flow/ulc_pol")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/sdc/ulc_top.sdc")
+    add_design_arguments(parser, ROOT)
     parser.add_argument("--report", type=Path, default=ROOT / "build/signoff/ulc_top/report.json")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/flat_timing")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     # inputs
-    needed = [args.top_dir / "final.v", args.top_dir / "6_final.spef", args.pol_dir / "final.v",
-              args.pol_dir / "6_final.spef", args.sdc, args.report]
+    needed = design_files(args) + [args.sdc, args.report]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         print("flat timing: missing " + ", ".join(missing))

@@ -2,12 +2,12 @@
 import argparse
 import json
 import math
-import os
 import shlex
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from timer_session import add_design_arguments, design_env, design_files, run_timer
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ["slow", "fast"]
@@ -24,41 +24,15 @@ def run_session(args, corner):
     stem = args.out / corner
     figures = stem.with_suffix(".txt")
     figures.unlink(missing_ok=True)
-    env = dict(os.environ,
-               PLATFORM_DIR=str(args.platform),
-               TOP_DIR=str(args.top_dir),
-               POL_DIR=str(args.pol_dir),
-               SDC_FILE=str(args.sdc),
-               PORT_CORNER=corner,
-               PORT_INJECT=str(args.inject.resolve()) if args.inject else "",
-               PORT_OUT=str(figures))
+    env = design_env(args, PORT_CORNER=corner, PORT_INJECT=str(args.inject.resolve()) if args.inject else "",
+                     PORT_OUT=str(figures))
     command = shlex.split(args.timer) + [str(ROOT / "scripts" / "port_clocks.tcl")]
-    log = stem.with_suffix(".log")
-    with open(log, "w") as out:
-        try:
-            status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            return None, f"time-out after {args.timeout} s"
-    if status != 0:
-        return None, f"timer exited {status}, see {log}"
-    problem = check_log(log)
+    problem = run_timer(command, env, stem.with_suffix(".log"), args.timeout)
     if problem:
         return None, problem
     if not figures.is_file():
         return None, f"no figures file {figures}"
     return parse_figures(figures, corner)
-
-
-def check_log(path):
-    text = path.read_text(errors="replace")
-    bad = [line for line in text.splitlines()
-           if "not found" in line or line.startswith("[ERROR") or "Error:" in line]
-    if bad:
-        return "; ".join(bad[:3])
-    if "unannotated drivers" not in text:
-        return "no parasitic annotation report"
-    return None
 
 
 def parse_figures(path, corner):
@@ -135,20 +109,13 @@ def count(figures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--timer", required=True, help="timer command that runs a Tcl script")
-    parser.add_argument("--platform", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
-    parser.add_argument("--top-dir", type=Path, default=ROOT / "build/flow/ulc_top")
-    parser.add_argument("--pol-dir", type=Path, default=ROOT / "build/flow/ulc_pol")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/sdc/ulc_top.sdc")
+    add_design_arguments(parser, ROOT)
     parser.add_argument("--inject", type=Path, help="Tcl file sourced after the constraints")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/port_clocks")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     # inputs
-    layouts = [args.top_dir / "final.v", args.top_dir / "6_final.spef", args.pol_dir / "final.v",
-               args.pol_dir / "6_final.spef"]
+    layouts = design_files(args)
     needed = layouts + [args.sdc] + ([args.inject] if args.inject else [])
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:

@@ -1,37 +1,8 @@
-set platform $::env(PLATFORM_DIR)
-set top_dir $::env(TOP_DIR)
-set pol_dir $::env(POL_DIR)
 set corner $::env(PORT_CORNER)
 set ulc_mode func
-set lib_dir $platform/lib/NLDM
-set code [dict get {slow SS fast FF} $corner]
+source [file join [file dirname [info script]] flat_design.tcl]
 
-# libraries of one corner
-foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeram7_128x64.lib
-
-# both netlists, linked flat
-read_verilog $pol_dir/final.v
-read_verilog $top_dir/final.v
-link_design ulc_top
-
-# parasitics of the flow's own extraction
-read_spef $top_dir/6_final.spef
-foreach index {0 1 2 3} {
-    read_spef -path u_pol$index $pol_dir/6_final.spef
-}
-
-# constraints against the built tree
-set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# a deliberate fault, for the check's own test
 if {$::env(PORT_INJECT) ne ""} {
     source $::env(PORT_INJECT)
 }

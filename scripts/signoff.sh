@@ -2,28 +2,10 @@
 # every step runs, so that one miss hides no other; the design is signed off only when all pass
 set -u
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
-failures=()
 threads=${NUM_THREADS:-8}
-log_dir=build/signoff_run
-mkdir -p "$log_dir"
-
-step() {
-    local name=$1
-    shift
-    echo "== $name"
-    local start=$SECONDS
-    if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== $name: FAIL ($((SECONDS - start)) s)"
-    fi
-    tail -n "${TAIL_LINES:-12}" "$log_dir/$name.log"
-}
+step_logs=build/signoff_run
+mkdir -p "$step_logs"
+source scripts/steps.sh
 
 # an open verdict exits 0, so only a verdict of PASS in the report counts as passed
 signoff_level() {
