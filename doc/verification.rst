@@ -500,7 +500,8 @@ target                 script                                       inputs
 ``x-check``            ``scripts/x_check.py``,                      RTL of both levels
                        ``tests/xcheck/x_harness.sv``
 ``flat-timing``        ``scripts/flat_timing.py``,                  routed netlists and the
-                       ``scripts/flat_timing.tcl``                  flow's SPEF of both levels
+                       ``scripts/flat_timing.tcl``,                 flow's SPEF of both levels
+                       ``scripts/flat_design.tcl``
 ``port-clocks``        ``scripts/port_clocks.py``,                  as flat timing
                        ``scripts/port_clocks.tcl``
 ``vt-share``           ``scripts/vt_share.py``                      routed ``final.v`` of both
