@@ -3,7 +3,8 @@ Whole run of make signoff
 
 ``make signoff NUM_THREADS=8`` ran on a clean clone of commit 3a27542 with an
 empty ``build/`` and an empty ``HOME``, in 29 minutes, and again on commit
-c656223, after the bench gained the fast-ring run, in 24 minutes. It builds
+c656223, after the bench gained the fast-ring run, in 24 minutes, and a third
+time on 07287cf, after the own checks were tidied, in 25 minutes. It builds
 the partition to GDS and views, then the top on the partition's routed views,
 runs the sign-off command on each level with ``--record``, and then every own
 check.
@@ -52,7 +53,7 @@ which was always read with the routed views, moved by only 1.4 ps. With the
 clock at 0.96969 ns flat timing gives +18.6 ps of setup, the margin that
 rev B's ECO starts from, against +20.0 ps inside the partition.
 
-Every figure of the second run equals the first, and so do both layout
+Every figure of the second and third runs equals the first, and so do both layout
 pictures, except the partition's mutant score, which rose from 24 to 25 of 30
 with the run ``ring_fast`` (runs/07-mutants.rst).
 

@@ -25,6 +25,7 @@ behind the partition. Every own check passes. The RTL is frozen at commit
 Figures are from the `make signoff` run of commit c656223 on a clean checkout
 (whole sign-off of each level with `--record`, written to `runs/signoff.csv`;
 record in `runs/10-release-run.rst`), unless the source column says otherwise.
+A repeat on commit 07287cf gave the same figures.
 
 | target | specification | partition `ulc_pol` | top `ulc_top` | source |
 |---|---|---|---|---|
