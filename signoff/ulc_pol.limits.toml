@@ -42,3 +42,8 @@ max = 18.0
 figure = "snapshot_rate_msps"
 value = "1000 / (period_ns * bench_cycles_per_snapshot)"
 min = 54.0
+
+# outline at RTL freeze: 123.876 x 106.92 um, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 13245.0

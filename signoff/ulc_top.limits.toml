@@ -78,3 +78,8 @@ max = 18.0
 figure = "sample_rate_msps"
 value = "1000 / (period_ns * bench_cycles_per_sample)"
 min = 54.0
+
+# outline at RTL freeze: 523.584 x 144.72 um, a 3.62:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 75774.0
