@@ -112,9 +112,12 @@ exception                                           reason
 ``set_max_delay 1000`` clk to ring_clk and back     bounds the two-flop synchronizers and the held words that they
                                                     qualify, so a word settles before its qualifier arrives
 ``set_false_path -hold`` between the two clocks     the clocks are asynchronous, so a hold check has no meaning
-``set_max_delay 1000`` from ``rst_n``               asynchronous input into the synchronizers of each level, which
-                                                    also gates the registered readies at once
-``set_max_delay 1000`` from ``ring_rst_n``          asynchronous input into the ring's reset synchronizers
+``set_max_delay 1000`` from ``rst_n``               asynchronous input into the first stage of a reset
+                                                    synchronizer: one endpoint in the partition, five at the top
+                                                    (its own and each partition's ``rst_n`` pin)
+``set_max_delay 1000`` from ``ring_rst_n``          asynchronous input into the first stages of the ring's reset
+                                                    and release synchronizers: two endpoints in the partition,
+                                                    seven at the top (three of its own and each partition's pin)
 ``set_false_path -hold`` from both resets           an asynchronous input has no hold relation to a clock
 ==================================================  ================================================================
 

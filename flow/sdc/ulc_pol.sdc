@@ -5,6 +5,8 @@ if {![info exists ulc_mode]} {
 }
 if {$ulc_mode ni {func shift}} { error "ulc_pol.sdc: unknown mode $ulc_mode" }
 set clk_period [expr {$ulc_mode eq "func" ? 1017.25 : 10000.0}]
+# rev B sets the func period through the sign-off mode variable, the layout flow through the environment
+if {$ulc_mode eq "func" && [info exists ulc_clk_period]} { set clk_period $ulc_clk_period }
 if {$ulc_mode eq "func" && [info exists ::env(ULC_CLK_PERIOD)]} { set clk_period $::env(ULC_CLK_PERIOD) }
 set ring_period 10000.0
 
@@ -93,11 +95,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the bound below covers every path of a reset input, which is then not held to a port budget
 set_input_delay {*}$at_clk 0 [get_ports rst_n]
 set_input_delay {*}$at_ring 0 [get_ports ring_rst_n]
-# rst_n is synchronized inside and gates the registered ready at once, so it is bounded like a crossing
+# rst_n reaches only the first stage of the core reset synchronizer, so it is bounded like a crossing
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n enters the ring's reset synchronizer and the core's release synchronizer of the ring node
+# ring_rst_n reaches only the first stages of the ring node's reset synchronizer on ring_clk and of its
+# release synchronizer on clk
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports ring_rst_n]

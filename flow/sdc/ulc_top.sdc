@@ -5,6 +5,8 @@ if {![info exists ulc_mode]} {
 }
 if {$ulc_mode ni {func shift}} { error "ulc_top.sdc: unknown mode $ulc_mode" }
 set clk_period [expr {$ulc_mode eq "func" ? 1017.25 : 10000.0}]
+# rev B sets the func period through the sign-off mode variable, the layout flow through the environment
+if {$ulc_mode eq "func" && [info exists ulc_clk_period]} { set clk_period $ulc_clk_period }
 if {$ulc_mode eq "func" && [info exists ::env(ULC_CLK_PERIOD)]} { set clk_period $::env(ULC_CLK_PERIOD) }
 set ring_period 10000.0
 
@@ -97,11 +99,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the bound below covers every path of a reset input, which is then not held to a port budget
 set_input_delay {*}$at_clk 0 [get_ports rst_n]
 set_input_delay {*}$at_ring 0 [get_ports ring_rst_n]
-# rst_n feeds the synchronizers of the top and of every partition, and gates the partitions' readies at once
+# rst_n reaches only the first stage of the top's reset synchronizer and the rst_n pin of each partition,
+# which enters that partition's own synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n feeds the ring's reset synchronizers of the top and of every partition
+# ring_rst_n reaches only the first stages of the ring node's reset and release synchronizers, of the ring
+# return stage's reset synchronizer, and the ring_rst_n pin of each partition
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports ring_rst_n]
