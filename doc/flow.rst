@@ -70,9 +70,15 @@ it leaves without a tap get one at each end from ``short_rows.tcl``.
 Partition pins
 --------------
 
-``flow/scripts/pins.py`` writes the pin order with a place for every pin, and
-the floorplan stage places them. North and south pins are on M5, east and west
-pins on M4.
+The pin order of each level is kept in ``flow/config/LEVEL_pins.toml``. It
+lists the port groups of every edge in their order along the edge, and for each
+group its ports from west to east or from south to north, its layer, its pitch
+and the rule that places it. ``flow/scripts/pins.py`` gives every pin its place
+from that file and the floorplan stage places them, so a change of order is a
+change of that one file and runs the floorplan again. The floorplan check holds
+the placed pins of each level to its own file: every port on its group's edge
+and layer, in the listed order, no closer than the group's pitch, and no port
+missing or added. North and south pins are on M5, east and west pins on M4.
 
 ======  =================================================  ==================================================
 edge    pins                                               placement

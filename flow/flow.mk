@@ -65,8 +65,8 @@ MACRO_LEFS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol.lef $(LEF_DIR)/fakeram7_128x64
 BLACKBOXES_ulc_top := ulc_pol
 BLOCK_LEFS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol.lef
 BLOCK_LIBS_ulc_top := $(POL)/$(POL_VIEWS)/ulc_pol_CORNER.lib
-PIN_ARGS_ulc_pol = --macro-lef $(LEF_DIR)/fakeram7_64x256.lef
-PIN_ARGS_ulc_top = --block-lef $(POL)/$(POL_VIEWS)/ulc_pol.lef
+PIN_ARGS_ulc_pol = --pins $(FLOW_DIR)/config/ulc_pol_pins.toml --macro-lef $(LEF_DIR)/fakeram7_64x256.lef
+PIN_ARGS_ulc_top = --pins $(FLOW_DIR)/config/ulc_top_pins.toml --block-lef $(POL)/$(POL_VIEWS)/ulc_pol.lef
 
 # layout stages: floorplan (outline, rows, macros, pins, taps), power grid, scan swap
 stage_env = LEVEL=$(1) LEVEL_OUT=$(FLOW_OUT)/$(1) SDC_FILE=$(FLOW_DIR)/sdc/$(1).sdc MACRO_NAMES="$(MACROS_$(1))" \
@@ -74,7 +74,7 @@ stage_env = LEVEL=$(1) LEVEL_OUT=$(FLOW_OUT)/$(1) SDC_FILE=$(FLOW_DIR)/sdc/$(1).
 
 $(FLOW_OUT)/%/floorplan.sum: FORCE $(FLOW_OUT)/%/synth/netlist.v
 	$(call refresh_sum,$(FLOW_OUT)/$*/synth/netlist.v $(FLOOR_INPUTS_$*) $(FLOORPLAN_SCRIPTS) \
-	    $(FLOW_DIR)/scripts/macros_$*.tcl $(FLOW_DIR)/scripts/pdn_$*.tcl $(FLOW_DIR)/config/$*.tcl $(FLOW_DIR)/sdc/$*.sdc)
+	    $(FLOW_DIR)/scripts/macros_$*.tcl $(FLOW_DIR)/scripts/pdn_$*.tcl $(FLOW_DIR)/config/$*.tcl $(FLOW_DIR)/config/$*_pins.toml $(FLOW_DIR)/sdc/$*.sdc)
 
 FLOOR_INPUTS_ulc_top = $(POL)/$(POL_VIEWS).sum
 
@@ -137,9 +137,9 @@ equiv-top: $(TOP)/3_2_place.odb
 # the placed level against the floorplan and scan targets
 .PHONY: check-floorplan-pol check-floorplan-top
 check-floorplan-pol: $(POL)/3_2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level ulc_pol --config $(FLOW_DIR)/config/ulc_pol.tcl \
+	$(PYTHON) scripts/check_floorplan.py --level ulc_pol --config $(FLOW_DIR)/config/ulc_pol.tcl --pins $(FLOW_DIR)/config/ulc_pol_pins.toml \
 	    --floorplan $(POL)/2_3_scan.def --placed $(POL)/3_2_place.def --lef $(CELL_LEFS) --sram-lef $(MACRO_LEFS_ulc_pol)
 check-floorplan-top: $(TOP)/3_2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level ulc_top --config $(FLOW_DIR)/config/ulc_top.tcl \
+	$(PYTHON) scripts/check_floorplan.py --level ulc_top --config $(FLOW_DIR)/config/ulc_top.tcl --pins $(FLOW_DIR)/config/ulc_top_pins.toml \
 	    --floorplan $(TOP)/2_3_scan.def --placed $(TOP)/3_2_place.def --lef $(CELL_LEFS) $(POL)/$(POL_VIEWS)/ulc_pol.lef \
 	    --sram-lef $(LEF_DIR)/fakeram7_128x64.lef

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / 'flow' / 'scripts'))
-from layout_data import read_config, read_lef_sizes  # noqa: E402
+from layout_data import read_config, read_lef_sizes, read_pin_order  # noqa: E402
 
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03
@@ -16,13 +16,6 @@ CHAIN_SPREAD = 0.10
 MAX_CHANNEL = 10.0
 STRIP_ASPECT = (3.5, 4.5)
 LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9', 'Pad']
-SIDES = {
-    'ulc_pol': [(r'fe_.*', 'north'), (r'bm_.*', 'south'),
-                (r'(clk|rst_n|ring_clk|ring_rst_n|scan_en|scan_in.*|scan_out.*)', 'south'),
-                (r'ring_in.*', 'east'), (r'ring_out.*', 'west')],
-    'ulc_top': [(r'fe\d_.*', 'north'), (r'fh\d_.*', 'south'), (r'(clk|rst_n)', 'south'),
-                (r'(ring_.*|scan_.*)', 'east')],
-}
 
 
 class Def:
@@ -48,12 +41,16 @@ class Def:
                 if match:
                     self.components[match.group(1).replace('\\', '')] = (match.group(2), None, None, None)
         self.pins = {}
+        self.pin_uses = {}
         section = re.search(r'^PINS \d+ ;(.*?)^END PINS', text, re.M | re.S)
         for entry in (section.group(1).split(';') if section else []):
             name = re.search(r'-\s+(\S+)', entry)
             where = re.search(r'\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', entry)
             layer = re.search(r'\+\s+LAYER\s+(\S+)', entry)
             net = re.search(r'\+\s+NET\s+(\S+)', entry)
+            use = re.search(r'\+\s+USE\s+(\S+)', entry)
+            if name:
+                self.pin_uses[name.group(1)] = use.group(1) if use else None
             if name and where:
                 self.pins[name.group(1)] = (int(where.group(1)) / self.scale, int(where.group(2)) / self.scale,
                                             layer.group(1) if layer else None, net.group(1) if net else None)
@@ -150,16 +147,51 @@ def check_orientation(level, boxes, pin_edges, die, partition, failures):
             failures.append(f'orientation: {name} ({orient}) turns its pins away from the centre at x {centre:.1f}')
 
 
-def check_pins(level, layout, failures):
-    for name, (x, y, layer, _) in layout.pins.items():
-        if name in ('VDD', 'VSS'):
-            continue
-        wanted = next((side for pattern, side in SIDES[level] if re.fullmatch(pattern, re.sub(r'\[\d+\]$', '', name))), None)
-        found = side_of(layout.die, x, y)
-        if wanted is None:
-            failures.append(f'pins: {name} has no side in the pin plan')
-        elif found != wanted:
-            failures.append(f'pins: {name} is on the {found} edge, not the {wanted} edge')
+def listed(names, limit=8):
+    return ' '.join(names[:limit]) + (f' and {len(names) - limit} more' if len(names) > limit else '')
+
+
+def check_pin_order(groups, edges, layout, failures):
+    committed = [port for names in edges.values() for name in names for port in groups[name]['ports']]
+    signals = [name for name, use in layout.pin_uses.items() if use not in ('POWER', 'GROUND')]
+    missing = [port for port in committed if port not in layout.pin_uses]
+    unplaced = [port for port in committed if port in layout.pin_uses and port not in layout.pins]
+    extra = sorted(set(signals) - set(committed))
+    if missing:
+        failures.append(f'pins: {len(missing)} ports of the pin order are not in the DEF: {listed(missing)}')
+    if unplaced:
+        failures.append(f'pins: {len(unplaced)} ports are not placed: {listed(unplaced)}')
+    if extra:
+        failures.append(f'pins: {len(extra)} ports are not in the pin order: {listed(extra)}')
+
+    # positions in database units, so that a pitch compares exactly
+    for side, names in edges.items():
+        along = 0 if side in ('north', 'south') else 1
+        previous = None
+        for name in names:
+            group = groups[name]
+            pitch = round(group['pitch'] * layout.scale)
+            for port in group['ports']:
+                if port not in layout.pins:
+                    continue
+                x, y, layer, _ = layout.pins[port]
+                found = side_of(layout.die, x, y)
+                if found != side:
+                    failures.append(f'pins: {port} is on the {found} edge, not the {side} edge')
+                    continue
+                if layer != group['layer']:
+                    failures.append(f'pins: {port} is on {layer}, not {group["layer"]}')
+                position = round((x, y)[along] * layout.scale)
+                if previous:
+                    last_port, last_position, last_group, last_pitch = previous
+                    needed = pitch if last_group == name else max(pitch, last_pitch)
+                    if position <= last_position:
+                        failures.append(f'pins: {port} of {name} is out of order, before {last_port} of {last_group} '
+                                        f'along the {side} edge')
+                    elif position - last_position < needed:
+                        failures.append(f'pins: {last_port} and {port} are {(position - last_position) / layout.scale:.3f}'
+                                        f' um apart, under the pitch of {needed / layout.scale:.3f} um')
+                previous = (port, position, name, pitch)
 
 
 def check_layers(level, layout, failures):
@@ -284,6 +316,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--level', required=True, choices=sorted(TOP_LAYER))
     parser.add_argument('--config', required=True)
+    parser.add_argument('--pins', help='pin order of the level, by default LEVEL_pins.toml beside the settings')
     parser.add_argument('--floorplan', required=True, help='DEF after the floorplan stage')
     parser.add_argument('--placed', required=True, help='DEF after placement, chains stitched')
     parser.add_argument('--lef', nargs='+', required=True, help='cell, SRAM and partition LEF files')
@@ -292,6 +325,7 @@ def main():
 
     failures = []
     config = read_config(args.config)
+    groups, edges = read_pin_order(args.pins or Path(args.config).with_name(f'{args.level}_pins.toml'))
     sizes = read_lef_sizes(args.lef + args.sram_lef)
     floorplan = Def(args.floorplan)
     placed = Def(args.placed)
@@ -305,7 +339,8 @@ def main():
         failures.append('macros: none placed')
     check_keepouts(placed, sizes, boxes, config['macro_halo'] - 0.01, failures)
     check_orientation(args.level, boxes, pin_edge(args.sram_lef), placed.die, config.get('partition'), failures)
-    check_pins(args.level, placed, failures)
+    check_pin_order(groups, edges, placed, failures)
+    print(f'pin order: {sum(len(g["ports"]) for g in groups.values())} ports in {len(groups)} groups')
     check_layers(args.level, placed, failures)
     lengths = check_chains(args.level, placed, failures)
     if args.level == 'ulc_pol':

@@ -11,6 +11,7 @@ step cases-current python3 model/gen_cases.py --check
 step floorplan-check-rejects-bad python3 tests/test_check_floorplan.py
 step vt-share-rejects-bad python3 tests/test_vt_share.py
 step ir-split-rejects-bad python3 tests/test_ir_split.py
+step pin-order-rejects-bad python3 tests/test_pin_order.py
 step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pol
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 step place-pol make place-pol NUM_THREADS="$threads"

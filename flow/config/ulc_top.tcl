@@ -12,9 +12,6 @@ set row_halo_x 4.32
 set row_halo_y 1.08
 set hold_room 2.16
 set hold_room_density 0.4
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
-set pin_pitch 0.192
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set short_row 14

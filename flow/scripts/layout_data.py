@@ -1,4 +1,6 @@
 import re
+import sys
+import tomllib
 from pathlib import Path
 
 SITE_WIDTH = 0.054
@@ -21,6 +23,69 @@ def read_config(path):
         except ValueError:
             settings[name] = value
     return settings
+
+
+PIN_SIDES = ('north', 'south', 'east', 'west')
+PIN_GROUP_KEYS = {'layer', 'pitch', 'max_pitch', 'place', 'ports', 'span', 'column', 'thirds', 'centre', 'rename', 'of'}
+
+
+def port_bits(pattern):
+    """Bits of a port name or a bus range such as data[31:0], in the order the range is written."""
+    match = re.fullmatch(r'(\w+)\[(\d+):(\d+)\]', pattern)
+    if match:
+        first, last = int(match.group(2)), int(match.group(3))
+        step = 1 if last >= first else -1
+        return [f'{match.group(1)}[{index}]' for index in range(first, last + step, step)]
+    if re.fullmatch(r'\w+(\[\d+\])?', pattern):
+        return [pattern]
+    raise ValueError(f'{pattern} is neither a port nor a bus range')
+
+
+def read_pin_order(path):
+    """Port groups in the order of the file, each with its side and port bits, and the groups of each edge."""
+    def fail(message):
+        sys.exit(f'pin order {path}: {message}')
+
+    try:
+        with open(path, 'rb') as file:
+            data = tomllib.load(file)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(str(error))
+    if set(data) != {'edges', 'group'}:
+        fail(f'tables {sorted(data)}, expected edges and group')
+    edges = data['edges']
+    groups = data['group']
+    for side, names in edges.items():
+        if side not in PIN_SIDES:
+            fail(f'{side} is not an edge')
+        for name in names:
+            if name not in groups:
+                fail(f'the {side} edge names {name}, which is not a group')
+    owners = {}
+    for side, names in edges.items():
+        for name in names:
+            if name in owners:
+                fail(f'{name} stands on both the {owners[name]} and the {side} edge')
+            owners[name] = side
+    seen = {}
+    for name, group in groups.items():
+        if name not in owners:
+            fail(f'group {name} is on no edge')
+        unknown = set(group) - PIN_GROUP_KEYS
+        missing = {'layer', 'pitch', 'place', 'ports'} - set(group)
+        if unknown or missing:
+            fail(f'group {name} has unknown keys {sorted(unknown)} or lacks {sorted(missing)}')
+        group['name'] = name
+        group['side'] = owners[name]
+        try:
+            group['ports'] = [bit for pattern in group['ports'] for bit in port_bits(pattern)]
+        except ValueError as error:
+            fail(f'group {name}: {error}')
+        for port in group['ports']:
+            if port in seen:
+                fail(f'{port} is in both {seen[port]} and {name}')
+            seen[port] = name
+    return groups, edges
 
 
 def read_lef_sizes(paths):

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from layout_data import ROW_HEIGHT, read_config, read_lef_pins, read_lef_sizes, snap
+from layout_data import ROW_HEIGHT, read_config, read_lef_pins, read_lef_sizes, read_pin_order, snap
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--level', required=True)
 parser.add_argument('--config', required=True)
+parser.add_argument('--pins', required=True, help='pin order of the level')
 parser.add_argument('--outline', required=True)
 parser.add_argument('--ports', required=True, help='one port bit a line, as the netlist declares them')
 parser.add_argument('--block-lef', default=None)
@@ -17,7 +19,13 @@ parser.add_argument('--macro-lef', default=None)
 parser.add_argument('--out', required=True)
 args = parser.parse_args()
 
+
+def fail(message):
+    sys.exit(f'pins {args.level}: {message}')
+
+
 config = read_config(args.config)
+groups, edges = read_pin_order(args.pins)
 outline = {}
 for line in Path(args.outline).read_text().splitlines():
     name, value = re.match(r'set (\w+) \{(.*)\}', line).groups()
@@ -27,106 +35,134 @@ core = outline['core_area']
 ports = Path(args.ports).read_text().split()
 track = {'M4': 0.048, 'M5': 0.048}
 
-
-def bits(pattern):
-    """Port bits that match a bus or a name, in the order of the port list, highest index first."""
-    found = [p for p in ports if re.fullmatch(re.escape(pattern).replace(r'\*', r'.*'), p)]
-    def index(name):
-        match = re.search(r'\[(\d+)\]$', name)
-        return (re.sub(r'\[\d+\]$', '', name), -int(match.group(1)) if match else 0)
-    return sorted(found, key=index)
-
-
-def spread(names, low, high, pitch):
-    """Centres of names along [low, high], at least pitch apart, centred."""
-    if not names:
-        return []
-    step = max(pitch, min(2 * pitch, (high - low) / len(names)))
-    start = (low + high) / 2 - step * (len(names) - 1) / 2
-    if start < low - 1e-6 or start + step * (len(names) - 1) > high + 1e-6:
-        sys.exit(f'pins: {len(names)} pins do not fit between {low} and {high}')
-    return [snap(start + i * step, track['M5']) + 0.024 for i in range(len(names))]
-
-
-placed = []
-
-
-def edge(side, names, positions):
-    layer = config['pin_layer_vertical'] if side in ('north', 'south') else config['pin_layer_horizontal']
-    for name, position in zip(names, positions):
-        if side == 'north':
-            placed.append((side, name, layer, position, die[3]))
-        elif side == 'south':
-            placed.append((side, name, layer, position, die[1]))
-        elif side == 'east':
-            placed.append((side, name, layer, die[2], position))
-        else:
-            placed.append((side, name, layer, die[0], position))
-
-
-pitch = config['pin_pitch']
-if args.level == 'ulc_pol':
-    macro_width, macro_height = read_lef_sizes([args.macro_lef])[config['macro_master']]
-    inner_low = core[0] + macro_width + config['macro_halo']
-    inner_high = core[2] - macro_width - config['macro_halo']
-
-    # front end over the datapath
-    north = [b for p in ('fe_data[*]', 'fe_valid', 'fe_first', 'fe_sb[*]', 'fe_sym[*]', 'fe_ready') for b in bits(p)]
-    edge('north', north, spread(north, inner_low, inner_high, pitch))
-
-    # beam output west of the clock, test and reset pins east of it
-    beam = [b for p in ('bm_data[*]', 'bm_valid', 'bm_sb[*]', 'bm_sym[*]', 'bm_ready') for b in bits(p)]
-    rest = [b for p in ('rst_n', 'scan_en', 'ring_clk', 'ring_rst_n', 'scan_in[*]', 'scan_out[*]') for b in bits(p)]
-    south = beam + ['clk'] + rest
-    middle = (die[0] + die[2]) / 2
-    step = pitch * 2 if len(south) * pitch * 2 < inner_high - inner_low else pitch
-    positions = [snap(middle + (i - len(beam)) * step, track['M5']) + 0.024 for i in range(len(south))]
-    if positions[0] < core[0] or positions[-1] > core[2]:
-        sys.exit('pins: the south edge is too crowded')
-    edge('south', south, positions)
-
-    # ring below the SRAMs, at the same heights on both sides so that hops run straight
-    ring_in = bits('ring_in[*]') + bits('ring_in_sof')
-    ring_out = bits('ring_out[*]') + bits('ring_out_sof')
-    macro_low = core[1] + (core[3] - core[1] - macro_height) / 2
-    heights = spread(ring_in, core[1] + 2 * ROW_HEIGHT, macro_low - config['macro_halo'] - ROW_HEIGHT, pitch)
-    edge('east', ring_in, heights)
-    edge('west', ring_out, heights)
-else:
-    count = config['partition_count']
-    block_width, block_height = read_lef_sizes([args.block_lef])[config['partition']]
-    block_pins = read_lef_pins(args.block_lef, config['partition'])
-    channel = config['channel']
-
-    # each front end straight over its partition's pins
-    for index in range(count):
-        left = core[0] + index * (block_width + channel)
-        names = []
-        positions = []
-        for pin, (x, _) in sorted(block_pins.items(), key=lambda item: item[1][0]):
-            if pin.startswith('fe_'):
-                names.append(f'fe{index}_' + pin[3:])
-                positions.append(snap(left + x - 0.024, track['M5']) + 0.024)
-        edge('north', names, positions)
-
-    # fronthaul under the two middle partitions, clock and reset at the centre
-    middle = (die[0] + die[2]) / 2
-    for group, index in ((0, 1), (1, 2)):
-        names = [b for p in (f'fh{group}_data[*]', f'fh{group}_valid', f'fh{group}_sb[*]', f'fh{group}_sym[*]',
-                             f'fh{group}_ready') for b in bits(p)]
-        left = core[0] + index * (block_width + channel)
-        centre = left + block_width / 2 + (-1 if group == 0 else 1) * block_width / 6
-        edge('south', names, spread(names, centre - block_width / 3, centre + block_width / 3, pitch))
-    edge('south', ['clk', 'rst_n'], [snap(middle, track['M5']) + 0.024, snap(middle + 4 * pitch, track['M5']) + 0.024])
-
-    # ring, scan and resets on the east edge, in the band
-    east = [b for p in ('ring_clk', 'ring_rst_n', 'ring_in[*]', 'ring_in_sof', 'ring_out[*]', 'ring_out_sof',
-                        'scan_en', 'scan_in[*]', 'scan_out[*]') for b in bits(p)]
-    edge('east', east, spread(east, core[1] + ROW_HEIGHT, core[3] - block_height - ROW_HEIGHT, pitch))
-
-missing = sorted(set(ports) - {p[1] for p in placed})
+# every port in exactly one group
+committed = {port for group in groups.values() for port in group['ports']}
+missing = sorted(set(ports) - committed)
 if missing:
-    sys.exit('pins: no side for ' + ' '.join(missing))
-with open(args.out, 'w') as out:
-    for side, name, layer, x, y in placed:
-        out.write(f'{side} {name} {layer} {x:.3f} {y:.3f}\n')
+    fail('no group for ' + ' '.join(missing))
+extra = sorted(committed - set(ports))
+if extra:
+    fail('not ports of the netlist: ' + ' '.join(extra))
+for group in groups.values():
+    if group['layer'] not in track:
+        fail(f'no track grid for {group["layer"]} of {group["name"]}')
+
+
+@functools.cache
+def macro_size():
+    if not args.macro_lef:
+        fail('the SRAM spans need --macro-lef')
+    return read_lef_sizes([args.macro_lef])[config['macro_master']]
+
+
+@functools.cache
+def block_size():
+    if not args.block_lef:
+        fail('the partition spans need --block-lef')
+    return read_lef_sizes([args.block_lef])[config['partition']]
+
+
+@functools.cache
+def block_pins():
+    if not args.block_lef:
+        fail('pins over the partitions need --block-lef')
+    return read_lef_pins(args.block_lef, config['partition'])
+
+
+def column_left(index):
+    return core[0] + index * (block_size()[0] + config['channel'])
+
+
+def span(group):
+    name = group.get('span')
+    if name == 'core':
+        return (core[0], core[2]) if group['side'] in ('north', 'south') else (core[1], core[3])
+    if name == 'datapath':
+        width = macro_size()[0]
+        return core[0] + width + config['macro_halo'], core[2] - width - config['macro_halo']
+    if name == 'under_sram':
+        macro_low = core[1] + (core[3] - core[1] - macro_size()[1]) / 2
+        return core[1] + 2 * ROW_HEIGHT, macro_low - config['macro_halo'] - ROW_HEIGHT
+    if name == 'band':
+        return core[1] + ROW_HEIGHT, core[3] - block_size()[1] - ROW_HEIGHT
+    if name == 'column':
+        left = column_left(group['column'])
+        first, last = group['thirds']
+        return left + first * block_size()[0] / 3, left + last * block_size()[0] / 3
+    fail(f'{group["name"]} has no known span ({name})')
+
+
+def step(group, low, high):
+    pitch = group['pitch']
+    return max(pitch, min(group.get('max_pitch', pitch), (high - low) / len(group['ports'])))
+
+
+def spread(group):
+    low, high = span(group)
+    names = group['ports']
+    spacing = step(group, low, high)
+    start = (low + high) / 2 - spacing * (len(names) - 1) / 2
+    if start < low - 1e-6 or start + spacing * (len(names) - 1) > high + 1e-6:
+        fail(f'{len(names)} pins of {group["name"]} do not fit between {low} and {high}')
+    grid = track[group['layer']]
+    return [snap(start + i * spacing, grid) + 0.024 for i in range(len(names))]
+
+
+def centred(group):
+    low, high = span(group)
+    names = group['ports']
+    if group.get('centre') not in names:
+        fail(f'{group["name"]} has no centre port')
+    spacing = step(group, low, high)
+    middle = (die[0] + die[2]) / 2 if group['side'] in ('north', 'south') else (die[1] + die[3]) / 2
+    first = names.index(group['centre'])
+    grid = track[group['layer']]
+    positions = [snap(middle + (i - first) * spacing, grid) + 0.024 for i in range(len(names))]
+    if positions[0] < low or positions[-1] > high:
+        fail(f'{group["name"]} does not fit between {low} and {high}')
+    return positions
+
+
+def over(group):
+    pins = block_pins()
+    left = column_left(group['column'])
+    old, new = group['rename']
+    grid = track[group['layer']]
+    positions = []
+    for port in group['ports']:
+        pin = new + port[len(old):] if port.startswith(old) else None
+        if pin not in pins:
+            fail(f'{port} of {group["name"]} matches no pin of {config["partition"]}')
+        positions.append(snap(left + pins[pin][0] - 0.024, grid) + 0.024)
+        if len(positions) > 1 and positions[-1] <= positions[-2]:
+            fail(f'{port} of {group["name"]} is out of the order of the partition pins below it')
+    return positions
+
+
+def opposite(group):
+    other = groups.get(group.get('of'))
+    if other is None or len(other['ports']) != len(group['ports']):
+        fail(f'{group["name"]} is opposite no group of its size')
+    return positions_of(other)
+
+
+placements = {'spread': spread, 'centred': centred, 'over': over, 'opposite': opposite}
+placed = {}
+
+
+def positions_of(group):
+    if group['name'] not in placed:
+        if group['place'] not in placements:
+            fail(f'{group["name"]} has no known placement ({group["place"]})')
+        placed[group['name']] = placements[group['place']](group)
+    return placed[group['name']]
+
+
+lines = []
+for group in groups.values():
+    side = group['side']
+    for name, position in zip(group['ports'], positions_of(group)):
+        x, y = {'north': (position, die[3]), 'south': (position, die[1]),
+                'east': (die[2], position), 'west': (die[0], position)}[side]
+        lines.append(f'{side} {name} {group["layer"]} {x:.3f} {y:.3f}\n')
+Path(args.out).write_text(''.join(lines))
