@@ -8,7 +8,7 @@ database. The stages read the slow and fast corners, write an ``.odb`` and a
 ``.def`` to ``build/flow/LEVEL``, and run again only when the content of their
 inputs changes, as the earlier stages do (doc/flow.rst). The scripts are
 ``cts.tcl``, ``route.tcl``, ``finish.tcl``, ``views.tcl``, ``gds.py`` and
-``picture.tcl`` in ``flow/scripts``, and the targets are in ``flow/backend.mk``.
+``picture.py`` in ``flow/scripts``, and the targets are in ``flow/backend.mk``.
 
 ========================  ===================================================================
 target                    result
@@ -18,7 +18,7 @@ target                    result
                           ``6_final.spef``
 ``gds-pol``               ``final.gds``
 ``views-pol``             ``views/``: LEF, Liberty at each corner, netlist, SPEF, SDC
-``picture-pol``           ``layout.png``, 800 pixels wide
+``picture-pol``           ``layout.png``, the partition coloured by unit (``picture-top`` adds ``layout_band.png``)
 ``cts-top`` ...           the same for the top, timed with the partition's views
 ========================  ===================================================================
 

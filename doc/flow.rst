@@ -193,6 +193,35 @@ partition or M7 in the top, channels of at most 10 um and a strip between 3.5
 and 4.5 times as long as it is tall. ``tests/test_check_floorplan.py`` runs it
 on ``tests/cases/floorplan_bad`` and expects it to fail.
 
+Layout pictures
+---------------
+
+The pictures show the routed floorplan against the data flow. Standard cells
+are coloured by unit and explained in a legend, SRAMs and partitions are
+outlined with their instance names (the top's SRAMs are named in the band
+only), and the pins are marked on their edges and labelled by group. In the
+partition and in the band of the top, each instance is also named where its
+cells are densest. Supply straps, filler and tap cells are not drawn.
+
+``make picture-pol`` draws ``layout.png`` of the partition, and
+``make picture-top`` draws ``layout.png`` of the whole top and
+``layout_band.png``, the band below the partitions cut into a west and an east
+half. Both read ``final.def`` and ``final.v`` of the level and run
+``flow/scripts/picture.py`` in KLayout's Python. ``doc/layout_pol.png``,
+``doc/layout_top.png`` and ``doc/layout_top_band.png`` are copies of these
+files.
+
+Only registers, clock gates and SRAMs keep their hierarchical names after
+synthesis. Every other cell takes the instance of the registers that its output
+reaches, found by walking back from the register inputs through the routed
+netlist. The nearest instance is taken, and among instances at the same depth
+the most common one. Cells that reach no register, such as output port buffers,
+take the instance of the registers that drive them. At the top, the buffers
+between the ports and the partitions' pins are a unit of their own. The clock
+trees and the scan enable tree serve every unit and stay grey. In the rev A
+layouts 2.3% of the partition's cells and 2.6% of the top's are grey, nearly
+all of them buffers of these trees.
+
 Results
 -------
 

@@ -297,9 +297,12 @@ Floorplan. The partition is about as tall as wide and starts at 52%
 utilization of cells and macros over the core. The frozen SRAM stands on the
 west edge, mirrored so that its pin face looks east, and the working SRAM on
 the east edge with its pin face looking west. The datapath runs north to south
-between them: input buffers under the ``fe_*`` pins, state registers and
-multiplier pool in the centre, the beam output at the south edge above the
-``bm_*`` pins. The ring enters on the east edge and leaves on the west edge.
+between them: input buffers under the ``fe_*`` pins, state registers in the
+centre, the beam output at the south edge above the ``bm_*`` pins. The ring
+enters on the east edge and leaves on the west edge. Placement is not fenced.
+In the routed layout the first multiplier slot lies at the north beside the
+input buffer, the second at the south-west beside the beam output and the
+reciprocal at the south-east.
 Routing uses M1 to M6, with power pins on M6.
 
 Top ``ulc_top``
@@ -397,9 +400,12 @@ the core's copy at each slot start.
 
 Floorplan. The top is a strip about four times as long as it is tall. The
 partitions sit in a row along the north edge, ``u_pol0`` at the west end,
-with channels of at most 10 um that carry wires only. A band of about 25 um
-below them holds the top's logic and SRAMs, group 0 under ``u_pol1`` and group
-1 under ``u_pol2``. A thin row region along the north edge holds the ``fe*``
+with channels of at most 10 um that carry wires only. A band of 32.4 um below
+them holds the top's logic and SRAMs, the SRAMs of group 0 under ``u_pol1``
+and those of group 1 under ``u_pol2``. Placement is not fenced, and in the
+routed layout the logic of group 0 fills the west half of the band, from under
+``u_pol0`` to its SRAMs, and that of group 1 the east half, from its SRAMs to
+under ``u_pol3``. A thin row region along the north edge holds the ``fe*``
 port buffers. The beam buses and the ring run the band's length on M4 and M6,
 since the partitions own M1 to M6 and M7 is vertical. The top routes M1 to M7,
 and M7 straps over the whole strip join the partitions' M6 straps and form the

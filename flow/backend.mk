@@ -4,7 +4,7 @@ endif
 include tools/backend.mk
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_TOOL ?= openroad
+PICTURE_TOOL ?= $(KLAYOUT_PYTHON)
 BACKEND_LEVELS := ulc_pol ulc_top
 GDS_DIR := $(PLATFORM_DIR)/gds
 CELL_GDS := $(foreach flavour,L R SL,$(GDS_DIR)/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -83,12 +83,21 @@ $(FLOW_OUT)/$(1)/views/$(1).lef: $(FLOW_OUT)/$(1)/views.sum
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
 
-# a small picture of the layout, for the documents
-$(FLOW_OUT)/%/layout.png: $(FLOW_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.tcl
+# pictures of the layout for the documents, cells coloured by unit: the whole level, and the top's band
+# $(call picture,level,view,log)
+define picture
+	@$(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture.py --def $(@D)/final.def --netlist $(@D)/final.v \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS_$(1)) --view $(2) --out $@ > $(@D)/$(3) 2>&1 || (tail -20 $(@D)/$(3); exit 1)
+	@grep -h "unassigned\|pixels" $(@D)/$(3)
+endef
+
+$(FLOW_OUT)/%/layout.png: $(FLOW_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.py
 	@echo picture of $*
-	@QT_QPA_PLATFORM=offscreen $(call stage_env,$*,$(@D)/picture.log) PICTURE=$@ \
-	    $(PICTURE_TOOL) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
-	    || (tail -20 $(@D)/picture.log; exit 1)
+	$(call picture,$*,whole,picture.log)
+
+$(TOP)/layout_band.png: $(TOP)/6_final.odb $(FLOW_DIR)/scripts/picture.py
+	@echo picture of the band of ulc_top
+	$(call picture,ulc_top,band,picture_band.log)
 
 .PHONY: cts-pol route-pol gds-pol views-pol picture-pol cts-top route-top gds-top views-top picture-top
 cts-pol: $(POL)/4_cts.odb
@@ -100,4 +109,4 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/final.gds
 views-top: $(TOP)/views/ulc_top.lef
-picture-top: $(TOP)/layout.png
+picture-top: $(TOP)/layout.png $(TOP)/layout_band.png
