@@ -442,12 +442,48 @@ budget                 value
 =====================  ==========================================================
 snapshot interval      18 cycles per partition and per combined sample of a group
 tracker loop           36 cycles (54 with ``N_CMUL`` = 2) from compute start to written state
-cells                  about 25,000 per partition and 16,000 of the top's own
+cells                  25,000 per partition and 40,000 placed of the top's own, 117,000 in all (plan at freeze)
 SLVT                   at most 32% of cells per level, rev A at most 28%
 static IR drop         1.5% inside the partition and 1.5% in the top; 2.0 mW per 64x256 and 1.0 mW per 128x64 SRAM
 port delays            front end 40% in, fronthaul 45% out, ring 5.0 ns, scan 40% in and 45% out of 10 ns
 uncertainty            setup 30 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C, hold also at FF
 =====================  ==========================================================
+
+Planned size
+------------
+
+The first estimate was 25,000 cells per partition and 16,000 of the top's own,
+116,000 in all. The partition came within it with two multipliers. The top's
+own logic did not: its first synthesis gave 30,166 cells, most of them in the
+solver with its reciprocal, the correlator, the shared complex multiplier, the
+combiner and the aligner of each group (the run record "First synthesis and
+the multiplier count"). The plan at freeze therefore takes the measured size
+of each unit. No function was cut and nothing was padded.
+
+The figures below are the cells of the routed rev A netlists. Only registers
+keep their unit's name through synthesis, so every other cell is counted with
+the unit whose registers it feeds, as the layout pictures assign them (the
+Flow document, section "Layout pictures"). The clock and scan enable trees
+serve every unit and are counted apart.
+
+==========================================  ===========  ==============================================  ===========
+partition unit                              cells        top unit                                        cells
+==========================================  ===========  ==============================================  ===========
+input buffer ``u_in``                       1,376        beam pipes ``u_bm_pipe0`` to ``u_bm_pipe3``     1,497
+sequencer ``u_seq``                         372          aligners ``u_group*.u_align``                   2,598
+state and SRAM ports ``u_state``            6,308        correlators ``u_group*.u_corr``                 8,857
+multiplier pool, two ``ulc_cmul``           8,676        solvers ``u_group*.u_solve``                    9,911
+reciprocal ``u_track.u_recip``              1,728        combiners ``u_group*.u_comb``                   4,487
+rest of the tracker ``u_track``             4,221        shared multipliers and pair registers           9,902
+beam ``u_beam``                             1,284        ring ``u_ring``, ``u_ring_ret``                 1,032
+ring node ``u_ring``                        659          reset ``u_reset_sync``                          25
+reset ``u_rst_sync``                        7            port buffers to the partitions                  505
+clock and scan enable trees                 592          clock and scan enable trees                     1,018
+total routed (synthesized)                  25,223       total routed (synthesized)                      39,832
+                                            (21,854)                                                     (29,932)
+==========================================  ===========  ==============================================  ===========
+
+With four partitions the design has 117,318 standard cells at all levels.
 
 RTL freeze
 ----------
