@@ -48,13 +48,13 @@ and the die adds 1.08 um on each side for the pins.
 =================================  ==================
 quantity                           value
 =================================  ==================
-cells after the scan swap          22,070, 3,528 um2
+cells after the scan swap          21,854, 3,512 um2
 SRAMs, 2 x 33.25 x 46.8 um         3,112 um2
-core at 52%                        121.88 x 105.03 um
-die                                124.04 x 107.19 um
+core at 52%                        121.716 x 104.76 um
+die                                123.876 x 106.92 um
 =================================  ==================
 
-The figures are those of the RTL at the time of writing, and move with it.
+The figures are those of the frozen RTL.
 
 The two ``fakeram7_64x256`` are found by their master name and stand on the
 core's west and east edges, centred in height. All their pins are on the left
@@ -171,9 +171,9 @@ and 2.16 um in y, because pins off that grid lost router access.
 ==================================  ===============================================
 quantity                            value
 ==================================  ===============================================
-partition pitch                     132.192 um, channels of 8.15 um
-core height                         3.24 + 107.19 + 32.40 = 142.83 um
-die                                 about 524.2 x 145.0 um, 3.62 to 1
+partition pitch                     132.192 um, channels of 8.316 um
+core height                         3.24 + 106.92 + 32.40 = 142.56 um
+die                                 523.584 x 144.72 um, 3.62 to 1
 ==================================  ===============================================
 
 The ``fe*`` pins stand straight over the matching partition pins, read from
