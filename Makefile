@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/sim.mk
 -include flow/backend.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci signoff model-test cases vt-share ir-split
 
@@ -16,6 +17,7 @@ help:
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"
+	@echo "make handoff-reva  rev A hand-off package of both levels from the last make signoff"
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
@@ -28,6 +30,7 @@ VT_MAX_PCT ?= 28
 vt-share: $(POL)/6_final.odb $(TOP)/6_final.odb
 	$(PYTHON) scripts/vt_share.py --max-pct $(VT_MAX_PCT) --macro 'fakeram7_\w+' --macro ulc_pol \
 	    ulc_pol=$(POL)/final.v ulc_top=$(TOP)/final.v
+
 
 # static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
 ir-split:

@@ -222,6 +222,30 @@ trees and the scan enable tree serve every unit and stay grey. In the rev A
 layouts 2.3% of the partition's cells and 2.6% of the top's are grey, nearly
 all of them buffers of these trees.
 
+Hand-off package
+----------------
+
+``make handoff-reva`` packages each level for chip integration in
+``build/handoff/reva/LEVEL`` from the routed database and sign-off reports of
+the last ``make signoff``, which it does not rerun. The package holds the GDS,
+the LEF, Liberty at the slow, typical and fast corners, the routed netlist, the
+sign-off's extraction for each corner, one SDC per mode, the pin table
+(``pins.csv``), the three worst paths of each path group of every sign-off
+setup and hold report, and ``README.txt`` with the commit, the sign-off verdict
+and the SHA-256 sum and source of every file. Each SDC is written by
+``write_sdc`` in ps and fF from a timer session on the routed layout with all
+three corners loaded, so its port delays count from the register nearest the
+mean clock arrival at all of them rather than at each corner alone, as in the
+sign-off. ``scripts/handoff.py`` stops on an input that
+is missing or differs from what the sign-off judged, and on a package that does
+not read back: functional worst slacks in OpenSTA more than 30 ps from the
+sign-off's, Liberty pins other than the LEF's, or a GDS whose top cell or size
+differs from the LEF. In scan shift the clock gates' enables are held high, and
+OpenSTA with the kit's clock-gate views then stops the clock at them, so a
+reader needs gate views without that condition to time the shift paths behind
+the gates. Rev B calls the same script with its own flow folder and sign-off
+configuration, and ``--extra`` adds its ECO scripts.
+
 Results
 -------
 

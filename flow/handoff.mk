@@ -1,0 +1,42 @@
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_OUT ?= build/handoff
+HANDOFF_CONFIGS ?= signoff
+HANDOFF_PIN_TABLE ?= scripts/pin_table.py
+HANDOFF_TIMER ?= $(FLAT_TIMER)
+HANDOFF_READER ?= sta -no_init -no_splash -exit
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SCRIPTS := $(addprefix scripts/,handoff.py handoff_sdc.tcl handoff_readback.tcl handoff_liberty.tcl)
+
+# $(call handoff_inputs,level,flow folder,sign-off folder)
+handoff_inputs = $(addprefix $(2)/,final.gds final.def final.v views/$(1).lef $(foreach corner,slow typical fast,views/$(1)_$(corner).lib)) \
+    $(3)/report.json $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef \
+    $(foreach mode,func shift,$(3)/timing/$(mode)/$(corner)/setup.rpt $(3)/timing/$(mode)/$(corner)/hold.rpt))
+
+# one package a revision and level, rebuilt when the content of an input changes; the flow and sign-off are not rerun
+# $(call handoff_rules,revision,level,flow folder,sign-off configuration,views of the blocks inside,extra files)
+define handoff_rules
+$(HANDOFF_OUT)/work/$(1)/$(2).sum: FORCE
+	$$(call refresh_sum,$(call handoff_inputs,$(2),$(3),$(SIGNOFF_OUT)/$(4)) $(HANDOFF_CONFIGS)/$(4).toml \
+	    $(FLOW_DIR)/sdc/$(2).sdc $(5) $(6) $(HANDOFF_SCRIPTS) $(HANDOFF_PIN_TABLE))
+
+$(HANDOFF_OUT)/$(1)/$(2)/README.txt: $(HANDOFF_OUT)/work/$(1)/$(2).sum
+	@echo hand-off $(1) of $(2)
+	@$(KLAYOUT_PYTHON) scripts/handoff.py --revision $(1) --level $(2) --config $(HANDOFF_CONFIGS)/$(4).toml \
+	    --flow $(3) --signoff $(SIGNOFF_OUT)/$(4) --out $$(@D) --work $(HANDOFF_OUT)/work/$(1)/$(2) \
+	    --platform $(PLATFORM_DIR) --timer "$(HANDOFF_TIMER)" --reader "$(HANDOFF_READER)" \
+	    --pin-table "$(PYTHON) $(HANDOFF_PIN_TABLE)" $(foreach file,$(6),--extra $(file))
+	@cat $$@
+endef
+
+POL_VIEW_FILES = $(addprefix $(POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_typical.lib ulc_pol_fast.lib)
+$(eval $(call handoff_rules,reva,ulc_pol,$(POL),ulc_pol,,))
+$(eval $(call handoff_rules,reva,ulc_top,$(TOP),ulc_top,$(POL_VIEW_FILES),))
+
+.PHONY: handoff-reva
+handoff-reva: $(HANDOFF_OUT)/reva/ulc_pol/README.txt $(HANDOFF_OUT)/reva/ulc_top/README.txt
+
+# the builder on bad inputs, against the results of make signoff
+.PHONY: handoff-rejects-bad
+handoff-rejects-bad:
+	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/test_handoff.sh
