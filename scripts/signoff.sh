@@ -32,6 +32,10 @@ step x-check make x-check
 step vt-share make vt-share
 step ir-split make ir-split
 
+# rev A's hand-off package, and its builder on bad inputs
+step handoff-reva make handoff-reva NUM_THREADS="$threads"
+step handoff-rejects-bad make handoff-rejects-bad
+
 for name in "${failures[@]}"; do
     echo "open: $name"
 done
