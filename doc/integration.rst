@@ -12,10 +12,9 @@ section Hand-off views, and these notes give what the chip needs beyond them.
 Ports, handshakes, registers and resets are defined in the interface
 specification, which is cited here rather than repeated.
 
-Sign-off figures come from the sign-off run of commit ad47bb8 on both
-levels. The figures of the flat timing, port-clock, IR split and scan flush
-checks come from ``make flat-timing``, ``make port-clocks``, ``make ir-split``
-and ``make scan-flush`` on the same layouts and sign-off results.
+Figures come from the ``make signoff`` run of commit 0c74a86 on a clean
+checkout: the sign-off of both levels and the flat timing, port-clock, IR
+split and scan flush checks that it runs.
 Positions are in um from the lower left corner of the top's die, with the top
 in R0.
 
@@ -387,7 +386,7 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the sign-off run of commit ad47bb8 the
+The design is not signed off. In the ``make signoff`` run of commit 0c74a86 the
 partition is OPEN with 27 checks passed, and the top is OPEN with 28 passed.
 
 ======================================  ==================================================
@@ -396,7 +395,7 @@ item                                    state
 partition mutants                       25 of 30 caught, 26 needed, listed as pending
 top ``levels`` check                    open while the partition's run is open
 rev B                                   timing ECO not signed off, no figures here
-hand-off release                        not made
+hand-off release                        rev A's package builds (``make handoff-reva``), the release is not made
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed

@@ -26,4 +26,6 @@ run    level and flow            stage         WNS             TNS    hold   ove
 10     top, routed views         sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels; +18.6 at 969.69
 11     pol, at 969.69            slack only    +25.8 (969.69)  0      +9.5   --        --    25,223  estimate of rev B
 11     top, at 969.69            slack only    +26.2 (969.69)  0      +9.5   --        --    39,832  estimate of rev B
+12     pol, make signoff         sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants; goals met
+12     top, make signoff         sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels; goals met
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

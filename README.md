@@ -10,22 +10,25 @@ correlation per subband and slot, and solves and applies a regularized 2x2
 MMSE combiner. Rev A runs at 983.04 MHz; rev B is to reach 1,031.25 MHz by
 timing ECO on the routed databases.
 
-![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs](doc/layout_top.png)
+![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs, cells coloured by unit](doc/layout_top.png)
 
-The routed top (524 x 145 um), drawn by `make picture-top` (`flow/scripts/picture.tcl`) in the `make signoff` run of commit c656223. `doc/layout_pol.png` shows one partition.
+The routed top (523.6 x 144.7 um) with its cells coloured by unit, drawn by
+`make picture-top` in the `make signoff` run of commit 0c74a86.
+`doc/layout_top_band.png` shows the band of the top's logic and SRAMs, and
+`doc/layout_pol.png` one partition.
 
 The design is **not signed off**. `make signoff` on a clean checkout of commit
-c656223 takes both levels to GDS and gives SIGNOFF OPEN at each: the
+0c74a86 takes both levels to GDS and gives SIGNOFF OPEN at each: the
 partition's mutant score is pending, and the top's `levels` check is open
-behind the partition. Every own check passes. The RTL is frozen at commit
-1796646. Rev B's timing ECO has not started.
+behind the partition. Every own check passes, and rev A's hand-off package
+builds. The RTL is frozen at commit 1796646. Rev B's timing ECO is under way
+and not yet recorded.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit c656223 on a clean checkout
+Figures are from the `make signoff` run of commit 0c74a86 on a clean checkout
 (whole sign-off of each level with `--record`, written to `runs/signoff.csv`;
-record in `runs/10-release-run.rst`), unless the source column says otherwise.
-A repeat on commit 07287cf gave the same figures.
+record in `runs/12-reva-closure.rst`), unless the source column says otherwise.
 
 | target | specification | partition `ulc_pol` | top `ulc_top` | source |
 |---|---|---|---|---|
@@ -33,12 +36,14 @@ A repeat on commit 07287cf gave the same figures.
 | hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +9.5 ps (FF) | sign-off |
 | scan shift | 100 MHz | setup +761 ps | setup +226 ps | sign-off, shift |
 | flat timing across the hierarchy | no negative slack | | setup +66.1 ps, hold +8.6 ps | `make flat-timing` |
-| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +25.8 ps (flow +20.0 ps) | +26.2 ps (flow +18.6 ps, flat +18.6 ps) | rev A layouts, sign-off slack check on a scratch rev B configuration (runs/11-revb-margin.rst), flow report at 6_final, flat timing; estimates, ECO not started |
+| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +25.8 ps (flow +20.0 ps) | +26.2 ps (flow +18.6 ps, flat +18.6 ps) | rev A layouts, sign-off slack check on a scratch rev B configuration (runs/11-revb-margin.rst); estimates |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 54.6 M/s | bench workload runs |
-| cells | about 25,000 / 16,000 own | 21,854 synthesized (`N_CMUL` = 2), 25,223 routed | 29,932 own synthesized, 117,318 at all levels | sign-off size, levels |
+| cells, estimate | about 25,000 / 16,000 own | 25,000 | 16,000 own | requirements |
+| cells, plan at freeze | | 25,000 (`N_CMUL` = 2) | 30,000 own synthesized, 40,000 placed | specification, Planned size |
+| cells, measured | | 21,854 synthesized, 25,223 routed | 29,932 own synthesized, 39,832 routed, 117,318 at all levels | sign-off size, levels |
 | SLVT share | at most 32%, 28% at rev A | 9.9% | 8.9% | `make vt-share`, routed netlists |
-| utilization | partition 52% at the start | 52.3% at floorplan, 54.8% routed | | floorplan check, sign-off |
-| outline | strip about 4:1, channels at most 10 um | 123.9 x 106.9 um (13,245 um2) | 523.6 x 144.7 um (75,773 um2), 3.62:1, channels 8.15 um | sign-off, floorplan |
+| utilization | partition 52% at the start | 52.3% at floorplan (with taps and scan flops), 54.8% routed | | floorplan check, sign-off |
+| outline | strip about 4:1, channels at most 10 um; frozen goals 13,245 and 75,774 um2 | 123.876 x 106.92 um (13,244.8 um2) | 523.584 x 144.72 um (75,773.1 um2), 3.62:1, channels 8.316 um | sign-off goals, floorplan |
 | static IR drop | 3% per rail, 1.5% a level | 0.28% | 0.80% | sign-off |
 | IR drop of both levels | 3% per rail | VDD 0.92%, VSS 0.93% | | `make ir-split` |
 | clocks at the port registers across the pins | within 30 ps | | largest difference 17.1 ps | `make port-clocks` |
@@ -48,32 +53,36 @@ A repeat on commit 07287cf gave the same figures.
 | control outputs after reset | none unknown | pass | pass | `make x-check` |
 | coverage | 90% lines and branches | 99.6% / 99.1% | 100% / 99.8% | sign-off |
 | mutants | 26 of 30, 14 of 20 | 25 of 30 (pending), 16 of 20 | 28 of 30, 17 of 20 | sign-off |
+| pin order | committed, held by the floorplan check | `flow/config/ulc_pol_pins.toml` | `flow/config/ulc_top_pins.toml` | `make check-floorplan-pol`, `-top` |
+| hand-off package | GDS, LEF, Liberty, netlist, SPEF, SDC, pins, timing | built | built | `make handoff-reva` |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the bit-exact
-model and its cases, the full RTL (frozen at 1796646), both benches,
-constraints for `func` and `shift`, the flow from synthesis to GDS and views at
-both levels with the top built on the routed partition's views, `make
-signoff`, and the own checks of scan, four-state reset, flat timing, clocks at
-the port registers, SLVT share, IR split and floorplan.
+Closed: the specification, interface, integration notes and review table
+(doc/), the bit-exact model and its cases, the full RTL (frozen at 1796646),
+both benches, constraints for `func` and `shift`, the flow from synthesis to
+GDS and views at both levels with the top built on the routed partition's
+views, the committed pin order, `make signoff`, rev A's hand-off package
+(`make handoff-reva`), and the own checks of scan, four-state reset, flat
+timing, clocks at the port registers, SLVT share, IR split and floorplan.
 
 Open, each listed in `signoff/pending`:
 
-- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. By a reading
-  of the RTL the five survivors change no output, though no proof of the
-  sign-off command decided them, and three rounds of better tests have caught
-  every other (runs/07-mutants.rst). The top's `levels` check stays open while
-  the partition is.
+- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. The five
+  survivors change no output by a reading of the RTL and in cycle-by-cycle
+  comparisons of every output over the 12 runs from four start states, though
+  no proof of the sign-off command decided them (runs/07-mutants.rst). The
+  top's `levels` check stays open while the partition is.
 
-Not done yet: the rev B timing ECO and the hand-off release. Power and IR
-figures rest on typical-only SRAM models and are estimates.
+Not done yet: rev B's timing ECO rounds, its sign-off and hand-off, and the
+release. Power and IR figures rest on typical-only SRAM models and are
+estimates.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, verification, constraints, flow |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), integration notes, design review, verification, constraints, flow, layout pictures |
 | `rtl/` | SystemVerilog: `common/`, `pol/` (partition), `top/`, simulation models of the SRAMs and the clock gate in `models/` |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking testbenches of the partition and the top |
@@ -89,7 +98,7 @@ figures rest on typical-only SRAM models and are estimates.
 The test command is `make ci` (about 10 minutes on 8 threads), which CI runs
 through `.ci/run`. `make signoff` rebuilds both levels from a clean checkout to
 GDS and views, runs the sign-off command on each and then every own check
-(about 30 minutes on 8 threads); it fails until the design is signed off.
+(about 30 minutes on 8 threads) and builds rev A's hand-off package; it fails until the design is signed off.
 Other targets: `make place-pol` and `make place-top` run a level through
 global placement, `make bench` runs both benches in both simulators, and
 `make cases` regenerates the case files from the model.
