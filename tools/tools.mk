@@ -31,6 +31,19 @@ define prove
 	@cd $$(realpath $(7)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" run.log; exit $$status
 endef
+
+# equivalence of two netlists of one level, registers paired by name and every port compared
+# $(call prove_netlists,top,golden netlist,candidate netlist,libraries,folder)
+define prove_netlists
+	@echo equivalence of $(3) with $(2)
+	@rm -rf $(5) && mkdir -p $(5)/in
+	@cp $(2) $(5)/in/golden.v
+	@cp $(3) $(5)/in/candidate.v
+	@sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(realpath $(lib))'))|" \
+	    -e 's|@THREADS@|$(NUM_THREADS)|' tools/eqcheck/netlists.yaml.in > $(5)/job.yaml
+	@cd $$(realpath $(5)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log; exit $$status
+endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
