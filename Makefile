@@ -7,9 +7,10 @@ include flow/flow.mk
 include tools/sim.mk
 -include flow/backend.mk
 include tools/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: help ci signoff model-test cases vt-share ir-split
+.PHONY: help ci signoff model-test cases vt-share vt-share-revb ir-split
 
 help:
 	@echo "make ci            checks that every landing runs (about 20 minutes)"
@@ -31,6 +32,21 @@ vt-share: $(POL)/6_final.odb $(TOP)/6_final.odb
 	$(PYTHON) scripts/vt_share.py --max-pct $(VT_MAX_PCT) --macro 'fakeram7_\w+' --macro ulc_pol \
 	    ulc_pol=$(POL)/final.v ulc_top=$(TOP)/final.v
 
+# the same count on rev B's netlists, against the specification's 32%
+vt-share-revb: $(REVB_POL)/6_final.odb $(REVB_TOP)/6_final.odb
+	$(PYTHON) scripts/vt_share.py --max-pct 32 --macro 'fakeram7_\w+' --macro ulc_pol \
+	    ulc_pol=$(REVB_POL)/final.v ulc_top=$(REVB_TOP)/final.v
+
+# scan chains and IR split of rev B, as for rev A
+.PHONY: scan-flush-revb ir-split-revb
+scan-flush-revb:
+	$(PYTHON) scripts/scan_flush.py --jobs $(CHECK_THREADS) --pol $(REVB_POL)/final.v --top $(REVB_TOP)/final.v \
+	    --out $(REVB_CHECKS_DIR)/scan_flush
+
+ir-split-revb:
+	@mkdir -p $(REVB_CHECKS_DIR)
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revb --top build/signoff/ulc_top_revb --max-pct 3.0 \
+	    > $(REVB_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVB_CHECKS_DIR)/ir_split.txt; exit $$status
 
 # static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
 ir-split:

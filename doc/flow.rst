@@ -222,6 +222,83 @@ trees and the scan enable tree serve every unit and stay grey. In the rev A
 layouts 2.3% of the partition's cells and 2.6% of the top's are grey, nearly
 all of them buffers of these trees.
 
+Timing ECO
+----------
+
+Rev B runs ``clk`` at 969.69 ps (1,031.25 MHz) and is reached by timing ECO
+rounds on rev A's routed databases, the partition first and then the top. A
+round may resize cells, swap them between the L, R and SL flavours of one
+footprint, add buffers and place the cells that it adds or resizes. It changes
+no logic and adds no flop. The RTL, outline, pins and their order, macros,
+power grid and clock tree stay as rev A has them, so rev A's scripts and
+database are untouched and ``make`` still builds rev A.
+
+Each round is an OpenROAD script, ``eco/LEVEL_roundN.tcl``, which make applies
+to a copy of the routed database of the stage before (rev A's ``6_final.odb``
+for round 1). It sets the level's margins and cell budget, with the reasons
+that the paths give, and runs the steps below from ``eco/round.tcl``. Make first times that copy in each mode and corner, one session
+each, with ``eco/paths.tcl`` and the start's own extraction (``6_final.spef``),
+and keeps the reports and the slack of every end under ``reports/start``. The
+round then reads the database with both corners, the same extraction and the
+constraints at the rev B period, and:
+
+#. removes the fillers and opens an incremental global route;
+#. repairs setup up to its margin with ``scan_en`` held low, by sizing,
+   threshold swaps and buffering only, with the clock tree under
+   ``dont_touch`` and no pin swap, cloning, remapping, cell move or register
+   copy;
+#. puts one ``BUFx2`` in front of each register or macro data pin whose hold
+   slack at the fast corner, in func or shift, is under the hold margin;
+#. legalizes with every unchanged cell ``LOCKED``, so that only the added and
+   resized cells can move, and sets them ``PLACED`` again afterwards;
+#. removes the wires of every net on an added or resized cell (a threshold swap
+   keeps its footprint and its wires), closes the incremental global route and
+   routes again.
+
+The round stops on a router marker, an antenna violation, a signal net without
+wires, or more touched cells than its budget of about 1% of the level's
+standard cells. It writes ``5_route.odb`` to ``build/flow_revb/LEVEL``, and the
+flow's own ``finish.tcl``, ``views.tcl`` and ``gds.py`` then run on that
+folder, so that it holds the same files as rev A's folder. The top's round and
+views are timed with the rev B partition's views, and its GDS merges the rev B
+partition's GDS. A stage runs again when the content of its inputs changes, as
+in rev A's flow.
+
+=========  =============  ============  ===========
+level      setup margin   hold margin   cell budget
+=========  =============  ============  ===========
+partition  40 ps          11 ps         250
+top        40 ps          11 ps         400
+=========  =============  ============  ===========
+
+The margins follow from the paths of rev A's databases at 969.69 ps, as the run
+records of the rounds show. The hold ends are taken from the sessions of one
+corner because, with both corners loaded, the port budgets count from a
+register that suits both corners at once, which at the top's fast corner lies
+5 ps early and makes paths from the ports look shorter than sign-off finds
+them.
+
+=======================  ============================================================
+target                   result
+=======================  ============================================================
+``revb-pol``             round 1 of the partition, its GDS and views
+``revb-top``             round 1 of the top on the rev B partition, its GDS and views
+``equiv-revb-pol``       proof of the round's ``final.v`` against rev A's, register by
+                         register, with every port compared
+``equiv-revb-top``       the same for the top, with the partitions and SRAMs as boxes
+``vt-share-revb``        SLVT share of both rev B netlists, against 32%
+=======================  ============================================================
+
+Each level has a sign-off configuration of its own for rev B
+(``signoff/LEVEL_revb.toml``). It includes the locked limits, reads the design
+description at 0.96969 ns, sets the functional period of 969.69 ps through the
+mode's variables and freezes ports, logic, clock tree, pins, pin order and
+outline against rev A's final DEF. The locked clock entry binds the period bar
+at 1.01725 ns, because the first entry that matches binds, so rev B's period
+is held by the design's ``target_ns`` and a goal on ``period_ns``. A second goal
+keeps the cells added, resized and moved over all rounds under 4% of rev A's
+routed standard cells.
+
 Hand-off package
 ----------------
 
