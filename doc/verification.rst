@@ -499,6 +499,8 @@ target                 script                                       inputs
                        ``tests/scan/scan_harness.sv``               levels
 ``x-check``            ``scripts/x_check.py``,                      RTL of both levels
                        ``tests/xcheck/x_harness.sv``
+``x-check-netlist``    ``scripts/x_check.py``,                      routed ``final.v`` of both
+                       ``tests/xcheck/x_harness.sv``                levels, kit cell models
 ``flat-timing``        ``scripts/flat_timing.py``,                  routed netlists and the
                        ``scripts/flat_timing.tcl``,                 flow's SPEF of both levels
                        ``scripts/flat_design.tcl``
@@ -564,6 +566,61 @@ node passes the same sample because an unknown reset in an ``if`` takes the
 ``else`` branch, where ``ring_in_sof`` is 0. A copy of the partition's RTL in
 which ``out_valid`` holds its value in reset failed from the tenth edge, as
 expected.
+
+Unknowns after reset in the routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make x-check-netlist`` runs the same harness, with the same resets, samples
+and rule, on the routed ``final.v`` of each level in ``build/flow``, and ``make
+x-check-netlist-revb`` on those in ``build/flow_revb``. The top's netlist holds
+the partitions as instances of ``ulc_pol``, so it is read together with the
+partition's netlist of the same revision. Standard cells use the kit's Verilog
+models with specify blocks and timing checks off. The kit models the RVT
+cells only, and the LVT and SLVT cells have the same functions, so the script
+writes them as copies of the RVT models under their own names. The SRAMs and
+the clock gate use the models in ``rtl/models``, which take the place of the
+kit's model of ``ICGx1_ASAP7_75t_R``. ``scan_en`` is held low. The check also
+fails when a netlist is missing or changes during the run, and it names the
+first unknown outputs among the samples that the harness prints.
+
+Every functional control output is known from the second edge of its clock
+at both levels and both revisions, as in the RTL run. The netlist runs leave
+``scan_out`` out of the rule (harness parameter ``CHECK_SCAN`` = 0). The RTL
+ties it low, but in a netlist each ``scan_out`` is driven by the last flop of
+its chain, and with ``scan_en`` low that flop holds functional data. Counted
+over all 406 samples of each run, before that parameter was added:
+
+===========  ========================================  =====================================================
+level        ports                                     unknown
+===========  ========================================  =====================================================
+partition    ``scan_out[2:0]`` (``clk`` chains)        from ``clk`` edge 2 to the end of the run
+partition    ``scan_out[3]`` (``ring_clk`` chain)      ``clk`` edges 2 to 24
+top          the 15 ``clk`` chains, ports 4p to 4p+2   from ``clk`` edge 2 to the end of the run
+             and 16 to 18
+top          the 5 ``ring_clk`` chains, ports 4p+3     ``clk`` edges 2 to 24
+             and 19
+===========  ========================================  =====================================================
+
+Rev A and rev B give the same result. The ``clk`` chains end at data
+registers that no reset clears, such as ``u_beam.out_word[30]`` and
+``u_track.u_recip.ds_3[0]`` in the partition and ``u_bm_pipe2.g_stage[0].data[25]``
+and ``u_group1.u_corr.exp[1]`` at the top, so they stay unknown until the first
+shift. The ``ring_clk`` chains end at ring registers (``u_ring.ring_out[7]``
+in the partition, ``u_ring.stat_ring[13]`` at the top), which the synchronized
+ring reset clears at the third ``ring_clk`` edge, before ``clk`` edge 25. The
+scan outputs carry no function with ``scan_en`` low. The sign-off compares
+them in shift only, as added at layout, and the scan flush checks every chain.
+The runs of both levels take about two seconds together.
+
+``make x-check-rejects-bad`` runs ``tests/test_x_check_netlist.py`` on
+``tests/cases/x_check_netlist``, a partition netlist of 16 cells of all three
+flavours with a clock gate, which passes. In a copy that the test writes, the
+AND gate that clears the toggling ``u_beam.valid`` flop takes the tie-high net
+in place of the reset, and the check fails with ``bm_valid`` and
+``scan_out[0]`` unknown from ``clk`` edge 2. A missing netlist fails too. In a
+copy of rev A's routed partition, the two gates that apply the core reset to
+``u_seq.init_done`` were given the tie-high net, and ``fe_ready`` was then
+unknown from ``clk`` edge 12 to the end of the run.
 
 Flat timing
 ~~~~~~~~~~~
@@ -704,3 +761,54 @@ writes (``build/signoff/LEVEL/ir``), and fails when one is missing, has no
 partition pin or does not reach the 0.7 V supply of the analysis.
 ``tests/test_ir_split.py`` makes it fail on ``tests/cases/ir_split``, where
 2.14% and 1.43% add to 3.57% on VDD.
+
+Rev B
+~~~~~
+
+Rev B's layouts are checked by the same scripts, given rev B's folders as
+arguments, and the results are written under ``build/checks_revb``. Flat
+timing and the port-register clocks read the constraints with the ``func``
+period at 969.69 ps.
+
+==========================  =====================  ====================================================
+target                      rev A's target         inputs
+==========================  =====================  ====================================================
+``flat-timing-revb``        ``flat-timing``        netlists and SPEF in ``build/flow_revb``, compared
+                                                   with ``build/signoff/ulc_top_revb/report.json``
+``port-clocks-revb``        ``port-clocks``        netlists and SPEF in ``build/flow_revb``
+``scan-flush-revb``         ``scan-flush``         ``final.v`` in ``build/flow_revb``
+``x-check-netlist-revb``    ``x-check-netlist``    ``final.v`` in ``build/flow_revb``
+``vt-share-revb``           ``vt-share``           ``final.v`` in ``build/flow_revb``, against 32%
+``ir-split-revb``           ``ir-split``           ``build/signoff/ulc_pol_revb`` and ``ulc_top_revb``
+==========================  =====================  ====================================================
+
+The rev B figures below come from one run of each target on the same rev B
+layouts and sign-off reports. The SLVT shares of both revisions were counted
+by ``scripts/vt_share.py`` on the same netlists, and rev A's drops by
+``scripts/ir_split.py`` on rev A's sign-off folders. Rev A's other figures are
+those of the sections above, and its flat setup at 969.69 ps is that of its own
+layouts.
+
+=============================================  ===========================  ==================
+figure                                         rev A                        rev B
+=============================================  ===========================  ==================
+flat setup, SS ``func``                        +66.1 ps at 1,017.25 ps,     +39.3 ps
+                                               +18.6 ps at 969.69 ps
+hierarchical sign-off setup, SS ``func``       +73.8 ps                     +48.2 ps
+flat hold, SS and FF ``func``                  +18.9 ps, +8.6 ps            +23.7 ps, +11.0 ps
+flat setup, SS ``shift``                       +234.1 ps                    +234.1 ps
+largest port-register clock difference         17.1 ps                      17.1 ps
+chains flushed, partition and top              4 and 20                     4 and 20
+IR drop of both levels, VDD and VSS            0.92%, 0.93%                 0.95%, 0.97%
+SLVT share, partition and top                  9.9%, 8.9%                   9.9%, 8.9%
+unknown outputs after reset, netlists          ``scan_out`` only            ``scan_out`` only
+=============================================  ===========================  ==================
+
+Every rev B target passes but ``x-check-netlist-revb``, which fails on
+``scan_out`` as rev A's does. TNS is zero in every mode and corner. Flat setup
+in ``func`` is 8.9 ps worse than the hierarchical figure, against 7.7 ps at
+rev A, and flat hold is within 0.5 ps of it. Because the rounds leave the
+clock tree as it is, no port-register clock difference moved by more than
+0.02 ps, and the chains have rev A's lengths and polarities. The flat timing
+took 9 s, the port-register clocks 7 s and the scan flush three and a half
+minutes with two build threads.

@@ -32,8 +32,17 @@ POL_VIEW_FILES = $(addprefix $(POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_
 $(eval $(call handoff_rules,reva,ulc_pol,$(POL),ulc_pol,,))
 $(eval $(call handoff_rules,reva,ulc_top,$(TOP),ulc_top,$(POL_VIEW_FILES),))
 
-.PHONY: handoff-reva
+# rev B from the ECO rounds, with the round scripts in the package
+REVB_POL_VIEW_FILES = $(addprefix $(REVB_POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_typical.lib ulc_pol_fast.lib)
+ECO_FILES_ulc_pol = eco/ulc_pol_round1.tcl eco/round.tcl eco/paths.tcl eco/eco.mk
+ECO_FILES_ulc_top = eco/ulc_top_round1.tcl eco/round.tcl eco/paths.tcl eco/eco.mk
+$(eval $(call handoff_rules,revb,ulc_pol,$(REVB_POL),ulc_pol_revb,,$(ECO_FILES_ulc_pol)))
+$(eval $(call handoff_rules,revb,ulc_top,$(REVB_TOP),ulc_top_revb,$(REVB_POL_VIEW_FILES),$(ECO_FILES_ulc_top)))
+
+.PHONY: handoff-reva handoff-revb handoff
 handoff-reva: $(HANDOFF_OUT)/reva/ulc_pol/README.txt $(HANDOFF_OUT)/reva/ulc_top/README.txt
+handoff-revb: $(HANDOFF_OUT)/revb/ulc_pol/README.txt $(HANDOFF_OUT)/revb/ulc_top/README.txt
+handoff: handoff-reva handoff-revb
 
 # the builder on bad inputs, against the results of make signoff
 .PHONY: handoff-rejects-bad

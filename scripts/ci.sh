@@ -12,6 +12,8 @@ step floorplan-check-rejects-bad python3 tests/test_check_floorplan.py
 step vt-share-rejects-bad python3 tests/test_vt_share.py
 step ir-split-rejects-bad python3 tests/test_ir_split.py
 step pin-order-rejects-bad python3 tests/test_pin_order.py
+step equiv-netlists-rejects-bad make equiv-netlists-rejects-bad NUM_THREADS="$threads"
+step x-check-rejects-bad make x-check-rejects-bad
 step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pol
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 step place-pol make place-pol NUM_THREADS="$threads"

@@ -32,8 +32,25 @@ step x-check make x-check
 step vt-share make vt-share
 step ir-split make ir-split
 
-# rev A's hand-off package, and its builder on bad inputs
-step handoff-reva make handoff-reva NUM_THREADS="$threads"
+# rev B: the ECO rounds on rev A's routed databases, partition first, each proved and signed off at 0.96969 ns
+step revb-pol make revb-pol NUM_THREADS="$threads"
+step equiv-revb-pol make equiv-revb-pol NUM_THREADS="$threads"
+step signoff-pol-revb signoff_level signoff/ulc_pol_revb.toml
+step revb-top make revb-top NUM_THREADS="$threads"
+step equiv-revb-top make equiv-revb-top NUM_THREADS="$threads"
+step signoff-top-revb signoff_level signoff/ulc_top_revb.toml
+
+# the own checks on rev B, and the four-state check of both revisions' netlists
+step flat-timing-revb make flat-timing-revb
+step port-clocks-revb make port-clocks-revb
+step scan-flush-revb make scan-flush-revb
+step x-check-netlist make x-check-netlist
+step x-check-netlist-revb make x-check-netlist-revb
+step vt-share-revb make vt-share-revb
+step ir-split-revb make ir-split-revb
+
+# hand-off packages of both revisions, and the builder on bad inputs
+step handoff make handoff NUM_THREADS="$threads"
 step handoff-rejects-bad make handoff-rejects-bad
 
 for name in "${failures[@]}"; do

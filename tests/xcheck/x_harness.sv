@@ -5,6 +5,8 @@ module x_harness;
   parameter int CORE_RESET_CYCLES = 8;
   parameter int RING_RESET_CYCLES = 4;
   parameter int RUN_CYCLES = 400;
+  // a routed netlist drives each scan_out from the last flop of its chain, which holds data until the first shift
+  parameter bit CHECK_SCAN = 1'b1;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -133,7 +135,7 @@ module x_harness;
   // each reset has acted from the second edge of its own clock
   always @(negedge clk) begin
     if (clk_edges < 2) $display("before reset acts, clk edge %0d: clk controls %b scan_out %b", clk_edges, clk_controls, scan_controls);
-    if (clk_edges >= 2 && ($isunknown(clk_controls) || $isunknown(scan_controls))) begin
+    if (clk_edges >= 2 && ($isunknown(clk_controls) || (CHECK_SCAN && $isunknown(scan_controls)))) begin
       failures++;
       if (failures <= 10) $display("x at clk edge %0d: clk controls %b scan_out %b", clk_edges, clk_controls, scan_controls);
     end
