@@ -14,11 +14,13 @@ include flow/handoff.mk
 
 help:
 	@echo "make ci            checks that every landing runs (about 20 minutes)"
-	@echo "make signoff       both levels from RTL to GDS, sign-off and the own checks (about 45 minutes)"
+	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds, sign-off of all four"
+	@echo "                   configurations, the own checks and both hand-off packages (about an hour)"
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"
-	@echo "make handoff-reva  rev A hand-off package of both levels from the last make signoff"
+	@echo "make revb-pol      rev B round of the partition on rev A's routed database; revb-top for the top"
+	@echo "make handoff       hand-off packages of both revisions from the last make signoff (handoff-reva, -revb)"
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh

@@ -98,7 +98,7 @@ estimates.
 The test command is `make ci` (about 10 minutes on 8 threads), which CI runs
 through `.ci/run`. `make signoff` rebuilds both levels from a clean checkout to
 GDS and views, runs the sign-off command on each and then every own check
-(about 30 minutes on 8 threads) and builds rev A's hand-off package; it fails until the design is signed off.
+(about an hour on 8 threads), applies the rev B ECO rounds and builds both revisions' hand-off packages; it fails until the design is signed off.
 Other targets: `make place-pol` and `make place-top` run a level through
 global placement, `make bench` runs both benches in both simulators, and
 `make cases` regenerates the case files from the model.
