@@ -12,21 +12,39 @@ section Hand-off views, and these notes give what the chip needs beyond them.
 Ports, handshakes, registers and resets are defined in the interface
 specification, which is cited here rather than repeated.
 
-Figures come from the ``make signoff`` run of commit 0c74a86 on a clean
-checkout: the sign-off of both levels and the flat timing, port-clock, IR
-split and scan flush checks that it runs.
+Figures come from the ``make signoff`` run of release 1.0 on a clean
+checkout: the sign-off of both levels at both revisions and the flat timing,
+port-clock, IR split and scan flush checks that it runs.
 Positions are in um from the lower left corner of the top's die, with the top
 in R0.
 
 Revisions
 ---------
 
-This edition covers rev A, in which ``clk`` runs at 983.04 MHz (1.01725 ns).
-Rev B runs ``clk`` at 1,031.25 MHz and is reached by timing ECO on rev A's
-routed databases, with the outline, pins, macros, power grid and clock tree
-unchanged. The outline, pin and grid data below hold for both revisions. The
-figures of rev B will be added as a column of their own beside each rev A
-column.
+Both revisions are delivered, each with its own hand-off package. Rev A runs
+``clk`` at 983.04 MHz (1.01725 ns). Rev B runs it at 1,031.25 MHz, the
+fronthaul's 25.78125 Gb/s line clock divided by 25, with a period of 969.69 ps.
+Rev B was reached by one timing ECO round at each level on rev A's routed
+databases (the Flow document, section Timing ECO). The outline, pins and their
+order, macros, power grid and clock tree are the same in both, so the outline,
+pin, power, reset, ring and scan data below hold for both revisions.
+
+==================================  ===============================  ===============================
+item                                rev A                            rev B
+==================================  ===============================  ===============================
+``clk`` period in ``func``          1017.25 ps                       969.69 ps
+port budgets on ``clk``             406.9 ps in, 457.8 ps out        387.9 ps in, 436.4 ps out
+partition cells, routed             25,223                           25,229 (6 buffers added, 33
+                                                                     cells resized)
+top's own cells, routed             39,832                           39,834 (2 added, 19 resized,
+                                                                     1 moved by one row)
+GDS, netlist, SPEF, Liberty         rev A's                          rev B's, with the rounds'
+                                                                     cells and wires
+==================================  ===============================  ===============================
+
+A chip built for one revision can take the other's views without a change of
+floorplan or grid, but the timing views and the netlists differ and must come
+from the same revision.
 
 Outline
 -------
@@ -159,43 +177,43 @@ IR drop
 The static analysis of each level holds every supply pin shape at the ideal
 supply of 0.7 V, with the power of the workload run at TT. That power is
 15.5 mW for each partition and 91.5 mW for the whole top, partitions
-included. The SRAM power in it is what the typical Liberty view and the
+included, at rev A, and 16.0 mW and 94.8 mW at rev B. The SRAM power in it is what the typical Liberty view and the
 configured 2.0 mW for each ``fakeram7_64x256`` and 1.0 mW for each
 ``fakeram7_128x64`` give. Because the drops of the levels add, the
 specification's limit of 3% per rail is shared as 1.5% for the partition and
 1.5% for the top. Percentages are of 0.7 V.
 
-=========================================  ====  =====  ===================
-figure                                     rail  limit  rev A
-=========================================  ====  =====  ===================
-partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)
-partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)
-top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)
-top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)
-top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)
-top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)
-both levels (IR split)                     VDD   3%     0.92%
-both levels (IR split)                     VSS   3%     0.93%
-=========================================  ====  =====  ===================
+=========================================  ====  =====  ===================  ===================
+figure                                     rail  limit  rev A                rev B
+=========================================  ====  =====  ===================  ===================
+partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)
+partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)
+top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)
+top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)
+top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)
+top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)
+both levels (IR split)                     VDD   3%     0.92%                0.95%
+both levels (IR split)                     VSS   3%     0.93%                0.97%
+=========================================  ====  =====  ===================  ===================
 
 The top's worst points lie at the weight SRAM of group 0 (``VDD``) and the
 ``b`` SRAM of group 1 (``VSS``). The split gives the chip's grid no share of
 the 3%. Any drop in the chip's grid at the top's M7 straps, along them between
 the M8 crossings, and in the V7 vias adds to every figure above, and the
 specification's limit holds at the cells only while that drop stays within
-what the two levels leave unused, 2.08% on ``VDD`` and 2.07% on ``VSS`` at
-rev A.
+what the two levels leave unused: 2.08% on ``VDD`` and 2.07% on ``VSS`` at
+rev A, 2.05% and 2.03% at rev B.
 
 Clocks
 ------
 
-============  ===========  ===========  ============  ============
-clock         edge, layer  position     mode          rev A
-============  ===========  ===========  ============  ============
-``clk``       south, M5    x 261.804    func          1017.25 ps
-``clk``       south, M5    x 261.804    shift         10 ns
-``ring_clk``  east, M4     y 7.404      func, shift   10 ns
-============  ===========  ===========  ============  ============
+============  ===========  ===========  ============  ============  ============
+clock         edge, layer  position     mode          rev A         rev B
+============  ===========  ===========  ============  ============  ============
+``clk``       south, M5    x 261.804    func          1017.25 ps    969.69 ps
+``clk``       south, M5    x 261.804    shift         10 ns         10 ns
+``ring_clk``  east, M4     y 7.404      func, shift   10 ns         10 ns
+============  ===========  ===========  ============  ============  ============
 
 ``ring_clk`` is asynchronous to ``clk``. Each clock has one tree in the top,
 which feeds the partitions' clock pins and the top's own registers, and each
@@ -205,31 +223,31 @@ registers that meet the top's ports at that arrival. The table gives the
 mean arrival at the top's port registers from the sign-off run, counted from
 the clock pin.
 
-=========================================================  ======  ================
-figure                                                     corner  rev A
-=========================================================  ======  ================
-``clk``, mean arrival at the 95 port registers             SS      304.7 ps
-``clk``, mean arrival at the 95 port registers             TT      222.5 ps
-``clk``, mean arrival at the 95 port registers             FF      176.9 ps
-``clk``, largest distance of a port register from mean     SS      9.1 ps
-``clk``, largest distance of a port register from mean     FF      9.3 ps
-``ring_clk``, mean arrival at the 56 port registers        SS      287.0 ps
-``ring_clk``, mean arrival at the 56 port registers        TT      220.8 ps
-``ring_clk``, mean arrival at the 56 port registers        FF      183.0 ps
-``ring_clk``, largest distance of a port register from     SS      3.8 ps
-mean
-``ring_clk``, largest distance of a port register from     FF      3.2 ps
-mean
-``clk``, earliest and latest sink of the top's tree        SS      113.2, 336.2 ps
-``ring_clk``, earliest and latest sink of the top's tree   SS      187.0, 293.1 ps
-=========================================================  ======  ================
+=============================================================  ======  ================  ================
+figure                                                         corner  rev A             rev B
+=============================================================  ======  ================  ================
+``clk``, mean arrival at the 95 port registers                 SS      304.7 ps          304.7 ps
+``clk``, mean arrival at the 95 port registers                 TT      222.5 ps          222.5 ps
+``clk``, mean arrival at the 95 port registers                 FF      176.9 ps          176.9 ps
+``clk``, largest distance of a port register from mean         SS      9.1 ps            9.1 ps
+``clk``, largest distance of a port register from mean         FF      9.3 ps            9.3 ps
+``ring_clk``, mean arrival at the 56 port registers            SS      287.0 ps          287.0 ps
+``ring_clk``, mean arrival at the 56 port registers            TT      220.8 ps          220.7 ps
+``ring_clk``, mean arrival at the 56 port registers            FF      183.0 ps          182.9 ps
+``ring_clk``, largest distance of a port register from mean    SS      3.8 ps            3.8 ps
+``ring_clk``, largest distance of a port register from mean    FF      3.2 ps            3.2 ps
+``clk``, earliest and latest sink of the top's tree            SS      113.2, 336.2 ps   113.2, 336.2 ps
+``ring_clk``, earliest and latest sink of the top's tree       SS      187.0, 293.1 ps   187.0, 293.1 ps
+=============================================================  ======  ================  ================
 
-Sign-off holds the port registers at 5% of the period (50.9 ps) on ``clk`` in
-``func`` and 0.5 ns otherwise. The earliest and latest sinks are from the
+Sign-off holds the port registers at 5% of the period (50.9 ps at rev A, 48.5 ps
+at rev B) on ``clk`` in ``func`` and 0.5 ns otherwise. The rev B rounds left the
+trees as they were. The earliest and latest sinks are from the
 final stage's latency report, with the timing derates applied, and the
 earliest ``clk`` sink is the clock pin of ``u_pol1``. The port-clock check
 compares the clock arrival on both sides of every partition pin and finds at
-most 17.1 ps between them (SS, ring inputs of ``u_pol3``), against its limit
+most 17.1 ps between them at both revisions (SS, ring inputs of ``u_pol3``),
+against its limit
 of 30 ps.
 
 Port budgets
@@ -240,24 +258,24 @@ Port budgets of the top. Every ``-min`` delay is 0. Every input, the clocks
 included, is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 3 fF.
 Both clocks have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
 
-===========================================  ==========  ======  ======================  ================
-ports                                        clock       mode    budget                  rev A
-===========================================  ==========  ======  ======================  ================
-``feN_data``, ``_valid``, ``_first``,        ``clk``     func    input, 40% of period    406.9 ps
+===========================================  ==========  ======  ======================  ================  ================
+ports                                        clock       mode    budget                  rev A             rev B
+===========================================  ==========  ======  ======================  ================  ================
+``feN_data``, ``_valid``, ``_first``,        ``clk``     func    input, 40% of period    406.9 ps          387.9 ps
 ``_sb``, ``_sym``
-``feN_ready``                                ``clk``     func    output, 45% of period   457.8 ps
-``fhG_data``, ``_valid``, ``_sb``, ``_sym``  ``clk``     func    output, 45% of period   457.8 ps
-``fhG_ready``                                ``clk``     func    input, 40% of period    406.9 ps
-``ring_in*``                                 ring_clk    both    input                   5000 ps
-``ring_out*``                                ring_clk    both    output                  5000 ps
-``scan_in`` 0 to 2, 4 to 6, 8 to 10,         ``clk``     func    input 40%, output 45%   406.9, 457.8 ps
+``feN_ready``                                ``clk``     func    output, 45% of period   457.8 ps          436.4 ps
+``fhG_data``, ``_valid``, ``_sb``, ``_sym``  ``clk``     func    output, 45% of period   457.8 ps          436.4 ps
+``fhG_ready``                                ``clk``     func    input, 40% of period    406.9 ps          387.9 ps
+``ring_in*``                                 ring_clk    both    input                   5000 ps           5000 ps
+``ring_out*``                                ring_clk    both    output                  5000 ps           5000 ps
+``scan_in`` 0 to 2, 4 to 6, 8 to 10,         ``clk``     func    input 40%, output 45%   406.9, 457.8 ps   387.9, 436.4 ps
 12 to 14, 16 to 18 and ``scan_out`` alike
-``scan_en``                                  ``clk``     func    input, 40% of period    406.9 ps
-``scan_in``, ``scan_out`` 3, 7, 11, 15, 19   ring_clk    both    input 40%, output 45%   4000, 4500 ps
-every port on ``clk``                        ``clk``     shift   input 40%, output 45%   4000, 4500 ps
-``rst_n``, ``ring_rst_n``                    own clock   both    input delay 0, bounded  1000 ps
+``scan_en``                                  ``clk``     func    input, 40% of period    406.9 ps          387.9 ps
+``scan_in``, ``scan_out`` 3, 7, 11, 15, 19   ring_clk    both    input 40%, output 45%   4000, 4500 ps     4000, 4500 ps
+every port on ``clk``                        ``clk``     shift   input 40%, output 45%   4000, 4500 ps     4000, 4500 ps
+``rst_n``, ``ring_rst_n``                    own clock   both    input delay 0, bounded  1000 ps           1000 ps
                                                                  inside by max delay
-===========================================  ==========  ======  ======================  ================
+===========================================  ==========  ======  ======================  ================  ================
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis,
 so neither mode times a change of it, and no capture mode is constrained. The
@@ -342,28 +360,32 @@ of the routed netlist and found no wrong cycle. Capture is not simulated.
 Sign-off timing
 ---------------
 
-The figures are at 1.01725 ns with 5% OCV, SS being 0.63 V and 100 C. Flat
-timing uses the flow's own extraction, and the other rows use sign-off's.
+Rev A is timed at 1.01725 ns and rev B at 0.96969 ns, with 5% OCV, SS being
+0.63 V and 100 C. Flat timing uses the flow's own extraction, and the other
+rows use sign-off's.
 
-=======================================  ======  ======  ===========  ==================================
-figure                                   mode    corner  rev A        worst path
-=======================================  ======  ======  ===========  ==================================
-top, setup                               func    SS      +73.8 ps     inside ``u_group0.u_solve.u_recip``
-top, hold                                func    FF      +9.5 ps      ``u_group0.phase[8]`` to a scan input
-top, setup at an output                  func    SS      +168.0 ps    ``scan_out[1]``
-top, hold at an output                   func    FF      +44.3 ps     ``fh1_data[16]``
-top, setup                               shift   SS      +226.3 ps    ``ring_rst_n`` to ``u_pol0``
-top, flat with the partitions, setup     func    SS      +66.1 ps     inside ``u_group0.u_solve.u_recip``
-top, flat with the partitions, hold      func    FF      +8.6 ps      ``u_group0.phase[8]`` to a scan input
-top, flat with the partitions, setup     shift   SS      +234.1 ps    ``ring_rst_n`` to ``u_pol0``
-partition, setup                         func    SS      +73.3 ps     inside ``u_track.u_recip``
-partition, hold                          func    FF      +9.5 ps      ``ring_in[5]`` to ``u_ring``
-partition, setup                         shift   SS      +761.4 ps    ``rst_n`` to ``u_rst_sync``
-=======================================  ======  ======  ===========  ==================================
+=======================================  ======  ======  ===========  ===========  ==================================
+figure                                   mode    corner  rev A        rev B        worst path at rev A
+=======================================  ======  ======  ===========  ===========  ==================================
+top, setup                               func    SS      +73.8 ps     +48.2 ps     inside ``u_group0.u_solve.u_recip``
+top, hold                                func    FF      +9.5 ps      +10.5 ps     ``u_group0.phase[8]`` to a scan input
+top, setup at an output                  func    SS      +168.0 ps    +141.9 ps    ``scan_out[1]``
+top, hold at an output                   func    FF      +44.3 ps     +44.3 ps     ``fh1_data[16]``
+top, setup                               shift   SS      +226.3 ps    +226.3 ps    ``ring_rst_n`` to ``u_pol0``
+top, flat with the partitions, setup     func    SS      +66.1 ps     +39.3 ps     inside ``u_group0.u_solve.u_recip``
+top, flat with the partitions, hold      func    FF      +8.6 ps      +11.0 ps     ``u_group0.phase[8]`` to a scan input
+top, flat with the partitions, setup     shift   SS      +234.1 ps    +234.1 ps    ``ring_rst_n`` to ``u_pol0``
+partition, setup                         func    SS      +73.3 ps     +44.3 ps     inside ``u_track.u_recip``
+partition, hold                          func    FF      +9.5 ps      +10.4 ps     ``ring_in[5]`` to ``u_ring``
+partition, setup                         shift   SS      +761.4 ps    +760.5 ps    ``rst_n`` to ``u_rst_sync``
+=======================================  ======  ======  ===========  ===========  ==================================
 
-The top is timed in sign-off with the partitions' Liberty views, and flat
-timing links the routed netlists of both levels with the partition's SPEF on
-every instance. TNS is zero in every row.
+The top is timed in sign-off with the partitions' Liberty views of the same
+revision, and flat timing links the routed netlists of both levels with the
+partition's SPEF on every instance. TNS is zero in every row. At rev B the
+worst setup paths are still in the reciprocals of the tracker and the solvers,
+and the worst hold ends are scan and data hops of a few picoseconds more than
+rev A's, since the rounds buffered every end under 11 ps.
 
 Typical-only SRAM views
 -----------------------
@@ -376,7 +398,7 @@ figure                                     dependence on the SRAM views
 =========================================  ===================================================
 slack of paths into and out of an SRAM     the typical view is used at SS and FF, with a derate
                                            of 0.90 and 1.10 in place of 0.95 and 1.05
-power, 15.5 mW a partition, 91.5 mW top    SRAM power is what the typical view and the
+power of each level, both revisions        SRAM power is what the typical view and the
                                            configured 2.0 and 1.0 mW give
 IR drop, every row of its table            follows from that power
 =========================================  ===================================================
@@ -386,21 +408,21 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the ``make signoff`` run of commit 0c74a86 the
-partition is OPEN with 27 checks passed, and the top is OPEN with 28 passed.
+The design is not signed off. In the ``make signoff`` run of release 1.0 each
+level is SIGNOFF OPEN at both revisions: the partition on its mutant score
+alone, the top on its ``levels`` check alone, which stays open while the
+partition is.
 
 ======================================  ==================================================
 item                                    state
 ======================================  ==================================================
-partition mutants                       25 of 30 caught, 26 needed, listed as pending
-top ``levels`` check                    open while the partition's run is open
-rev B                                   timing ECO not signed off, no figures here
-hand-off release                        rev A's package builds (``make handoff-reva``), the release is not made
+partition mutants, both revisions       25 of 30 caught, 26 needed, listed as pending
+top ``levels`` check, both revisions    open while the partition's run is open
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed
 ======================================  ==================================================
 
 The five surviving mutants of the partition change no output by a reading of
-the RTL, but no proof has decided them. The top's own mutant draw passes with
-28 of 30 and 17 of 20.
+the RTL and in cycle-by-cycle comparisons of every output, but no proof has
+decided them. The top's own mutant draw passes with 28 of 30 and 17 of 20.

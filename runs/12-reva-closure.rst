@@ -20,7 +20,7 @@ Verdicts
 =============================  ==============================  ==============================
 check                          ``ulc_pol``                     ``ulc_top``
 =============================  ==============================  ==============================
-verdict                        SIGNOFF OPEN, 27 passed         SIGNOFF OPEN, 28 passed
+verdict                        SIGNOFF OPEN, 26 passed         SIGNOFF OPEN, 27 passed
 open                           mutants (25 of 30, 26 needed)   levels (the partition is OPEN)
 passed                         design, bench, coverage,        the same, and mutants
                                gatesim, size, equiv, rtl,      (28 of 30, 17 of 20)
@@ -38,7 +38,7 @@ not applicable                 lock (no lock outside the       lock, antenna, fr
                                written, not compared)
 =============================  ==============================  ==============================
 
-In the project checkout the lock check passes on the same limits (sign-off run
+In the project checkout the lock check passes too, giving 27 and 28 passed (sign-off run
 of commit ad47bb8, and ``signoff lock``).
 
 Worst paths

@@ -132,3 +132,7 @@ Open
 the frozen RTL (``ulc_pol_revb:mutants:all`` in ``signoff/pending``).
 ``record`` has no rows for ``ulc_pol_revb`` in ``runs/signoff.csv`` until a
 whole run with ``--record`` writes them (``ulc_pol_revb:record:run``).
+
+The release run of commit 0ad0cd2 (run 15) repeated this round on a clean
+checkout with 8 threads and gave the same database, counts and figures. With
+``--record`` its ``record`` check had figures to write, so it was no longer open.

@@ -133,3 +133,7 @@ Open
 12). ``record`` has no rows for ``ulc_top_revb`` in ``runs/signoff.csv`` until
 a whole run with ``--record`` writes them (``ulc_top_revb:record:run`` in
 ``signoff/pending``).
+
+The release run of commit 0ad0cd2 (run 15) repeated this round on a clean
+checkout with 8 threads and gave the same database, counts and figures. With
+``--record`` its ``record`` check had figures to write, so it was no longer open.

@@ -30,4 +30,8 @@ run    level and flow            stage         WNS             TNS    hold   ove
 12     top, make signoff         sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels; goals met
 13     pol, rev B round 1        sign-off      +44.3 (969.69)  0      +10.4  --        0     25,229  OPEN: mutants, record
 14     top, rev B round 1        sign-off      +48.2 (969.69)  0      +10.5  --        0     39,834  OPEN: levels, record
+15     pol, release 1.0          sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants
+15     top, release 1.0          sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels
+15     pol rev B, release 1.0    sign-off      +44.3 (969.69)  0      +10.4  0         0     25,229  OPEN: mutants
+15     top rev B, release 1.0    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

@@ -14,6 +14,22 @@ ulc_pol,snapshot_rate_msps,54.6135
 ulc_pol,synth_cells,21854
 ulc_pol,timed_endpoints,17632
 ulc_pol,wire_length_um,181639
+ulc_pol_revb,bench_cycles_per_snapshot,18
+ulc_pol_revb,cell_area_um2,3835.04
+ulc_pol_revb,core_area_um2,12751
+ulc_pol_revb,die_area_um2,13244.8
+ulc_pol_revb,excepted_endpoints,244
+ulc_pol_revb,exceptions,9
+ulc_pol_revb,hold_slack_ns,0.010419
+ulc_pol_revb,max_delays_ns,1
+ulc_pol_revb,period_ns,0.96969
+ulc_pol_revb,power_mw,16.0475
+ulc_pol_revb,setup_slack_ns,0.044341
+ulc_pol_revb,snapshot_rate_msps,57.2921
+ulc_pol_revb,synth_cells,21854
+ulc_pol_revb,timed_endpoints,17632
+ulc_pol_revb,touched_cells_share,0.00154621
+ulc_pol_revb,wire_length_um,181635
 ulc_top,bench_cycles_per_sample,18
 ulc_top,cell_area_um2,5592.45
 ulc_top,core_area_um2,74334.2
@@ -29,3 +45,19 @@ ulc_top,setup_slack_ns,0.073759
 ulc_top,synth_cells,29932
 ulc_top,timed_endpoints,23738
 ulc_top,wire_length_um,295849
+ulc_top_revb,bench_cycles_per_sample,18
+ulc_top_revb,cell_area_um2,5592.61
+ulc_top_revb,core_area_um2,74334.2
+ulc_top_revb,die_area_um2,75773.1
+ulc_top_revb,excepted_endpoints,340
+ulc_top_revb,exceptions,9
+ulc_top_revb,hold_slack_ns,0.010517
+ulc_top_revb,max_delays_ns,1
+ulc_top_revb,period_ns,0.96969
+ulc_top_revb,power_mw,94.7643
+ulc_top_revb,sample_rate_msps,57.2921
+ulc_top_revb,setup_slack_ns,0.048217
+ulc_top_revb,synth_cells,29932
+ulc_top_revb,timed_endpoints,23738
+ulc_top_revb,touched_cells_share,0.00055232
+ulc_top_revb,wire_length_um,295851

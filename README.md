@@ -7,76 +7,93 @@ group, apply a slot-frozen eigenbeam and track the dominant eigenvector of
 every 8-PRB subband with a rank-one PAST recursion. The top level `ulc_top`
 pairs the two polarization beams of each group, accumulates their 2x2
 correlation per subband and slot, and solves and applies a regularized 2x2
-MMSE combiner. Rev A runs at 983.04 MHz; rev B is to reach 1,031.25 MHz by
-timing ECO on the routed databases.
+MMSE combiner. Rev A runs at 983.04 MHz, and rev B at 1,031.25 MHz, reached by
+one timing ECO round on rev A's routed databases at each level. Both revisions
+are delivered.
 
 ![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs, cells coloured by unit](doc/layout_top.png)
 
 The routed top (523.6 x 144.7 um) with its cells coloured by unit, drawn by
-`make picture-top` in the `make signoff` run of commit 0c74a86.
-`doc/layout_top_band.png` shows the band of the top's logic and SRAMs, and
-`doc/layout_pol.png` one partition.
+`make picture-top` from rev A (rev B differs only in the cells of its ECO rounds). `doc/layout_top_band.png`
+shows the band of the top's logic and SRAMs, and `doc/layout_pol.png` one
+partition.
 
-The design is **not signed off**. `make signoff` on a clean checkout of commit
-0c74a86 takes both levels to GDS and gives SIGNOFF OPEN at each: the
-partition's mutant score is pending, and the top's `levels` check is open
-behind the partition. Every own check passes, and rev A's hand-off package
-builds. The RTL is frozen at commit 1796646. Rev B's timing ECO is under way
-and not yet recorded.
+**Release 1.0 is commit 0ad0cd2 (tag `v1.0`).** `make signoff` on a clean
+checkout of it built rev A of both levels from the RTL to GDS, applied the
+rev B ECO rounds, and ran the sign-off command whole on all four
+configurations and every own check on both revisions in 54 minutes with 8
+threads (record in `runs/15-release-1.0.rst`). This README and the run records
+were written after that run, from its figures.
+
+The design is **not signed off**. Every level of both revisions is SIGNOFF
+OPEN: the partition's mutant score (25 of 30, 26 needed) is pending, and the
+top's `levels` check is open behind the partition. Every other check of the
+sign-off command passes at every level, every own check passes, and the
+hand-off packages of both revisions build. The RTL is frozen at commit
+1796646.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 0c74a86 on a clean checkout
-(whole sign-off of each level with `--record`, written to `runs/signoff.csv`;
-record in `runs/12-reva-closure.rst`), unless the source column says otherwise.
+Figures are from the `make signoff` run of release 1.0 (commit 0ad0cd2) on a
+clean checkout, written by `signoff run --record` to `runs/signoff.csv`,
+unless the source column says otherwise. Rev A is timed at 1.01725 ns and rev B
+at 0.96969 ns.
 
-| target | specification | partition `ulc_pol` | top `ulc_top` | source |
-|---|---|---|---|---|
-| core clock, rev A | 983.04 MHz (1.01725 ns), SS, 5% OCV, 30 ps | setup +73.3 ps | setup +73.8 ps | sign-off, func |
-| hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +9.5 ps (FF) | sign-off |
-| scan shift | 100 MHz | setup +761 ps | setup +226 ps | sign-off, shift |
-| flat timing across the hierarchy | no negative slack | | setup +66.1 ps, hold +8.6 ps | `make flat-timing` |
-| rev B clock | 1,031.25 MHz (0.96969 ns) by ECO | +25.8 ps (flow +20.0 ps) | +26.2 ps (flow +18.6 ps, flat +18.6 ps) | rev A layouts, sign-off slack check on a scratch rev B configuration (runs/11-revb-margin.rst); estimates |
-| throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 54.6 M/s | bench workload runs |
-| cells, estimate | about 25,000 / 16,000 own | 25,000 | 16,000 own | requirements |
-| cells, plan at freeze | | 25,000 (`N_CMUL` = 2) | 30,000 own synthesized, 40,000 placed | specification, Planned size |
-| cells, measured | | 21,854 synthesized, 25,223 routed | 29,932 own synthesized, 39,832 routed, 117,318 at all levels | sign-off size, levels |
-| SLVT share | at most 32%, 28% at rev A | 9.9% | 8.9% | `make vt-share`, routed netlists |
-| utilization | partition 52% at the start | 52.3% at floorplan (with taps and scan flops), 54.8% routed | | floorplan check, sign-off |
-| outline | strip about 4:1, channels at most 10 um; frozen goals 13,245 and 75,774 um2 | 123.876 x 106.92 um (13,244.8 um2) | 523.584 x 144.72 um (75,773.1 um2), 3.62:1, channels 8.316 um | sign-off goals, floorplan |
-| static IR drop | 3% per rail, 1.5% a level | 0.28% | 0.80% | sign-off |
-| IR drop of both levels | 3% per rail | VDD 0.92%, VSS 0.93% | | `make ir-split` |
-| clocks at the port registers across the pins | within 30 ps | | largest difference 17.1 ps | `make port-clocks` |
-| power (workload, TT) | | 15.5 mW | 91.5 mW | sign-off, estimate (typical-only SRAM views) |
-| DRC, LVS, routing | clean | 0, pass, 0 violations | 0, pass, 0 violations | sign-off |
-| scan chains | every chain flushes | 4 chains | 20 chains | `make scan-flush` |
-| control outputs after reset | none unknown | pass | pass | `make x-check` |
-| coverage | 90% lines and branches | 99.6% / 99.1% | 100% / 99.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (pending), 16 of 20 | 28 of 30, 17 of 20 | sign-off |
-| pin order | committed, held by the floorplan check | `flow/config/ulc_pol_pins.toml` | `flow/config/ulc_top_pins.toml` | `make check-floorplan-pol`, `-top` |
-| hand-off package | GDS, LEF, Liberty, netlist, SPEF, SDC, pins, timing | built | built | `make handoff-reva` |
+| target | specification | `ulc_pol` rev A | `ulc_pol` rev B | `ulc_top` rev A | `ulc_top` rev B | source |
+|---|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS | OPEN: mutants | OPEN: mutants | OPEN: levels | OPEN: levels | sign-off |
+| core clock | 983.04 MHz (1.01725 ns); rev B 1,031.25 MHz (0.96969 ns); SS, 5% OCV, 30 ps | setup +73.3 ps | setup +44.3 ps | setup +73.8 ps | setup +48.2 ps | sign-off, func |
+| hold, 8 ps uncertainty | SS and FF | +9.5 ps (FF) | +10.4 ps (FF) | +9.5 ps (FF) | +10.5 ps (FF) | sign-off |
+| scan shift | 100 MHz | setup +761 ps | setup +760 ps | setup +226 ps | setup +226 ps | sign-off, shift |
+| flat timing across the hierarchy | no negative slack | | | setup +66.1, hold +8.6 ps | setup +39.3, hold +11.0 ps | `make flat-timing`, `flat-timing-revb` |
+| ECO cells touched | at most 4% of rev A's standard cells, all rounds | | 39 (0.15%): 6 added, 33 resized, 0 moved | | 22 (0.06%): 2 added, 19 resized, 1 moved | sign-off frozen and goals |
+| equivalence of the ECO netlist | proved against the frozen netlist | | rev A's final netlist, proved | | rev A's final netlist, proved | `make equiv-revb-pol`, `-top`; sign-off equiv, rtl |
+| frozen ports, logic, clock tree, pins, pin order, outline | unchanged | | 0 changes | | 0 changes | sign-off frozen |
+| throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | bench workload runs |
+| cells, estimate | about 25,000 / 16,000 own | 25,000 | | 16,000 own | | requirements |
+| cells, plan at freeze | | 25,000 (`N_CMUL` = 2) | | 30,000 own synthesized, 40,000 placed | | specification, Planned size |
+| cells, measured | | 21,854 synthesized, 25,223 routed | 25,229 routed | 29,932 own synthesized, 39,832 routed | 39,834 routed | sign-off size |
+| cells of all levels | about 116,000 | | | 117,318 synthesized logic cells | 117,318 | sign-off levels |
+| SLVT share | at most 32%, 28% at rev A | 9.9% | 9.9% | 8.9% | 8.9% | `make vt-share`, `vt-share-revb` |
+| utilization | partition 52% at the start | 52.3% at floorplan, 54.8% routed | | | | floorplan check, sign-off |
+| outline | strip about 4:1, channels at most 10 um; frozen goals 13,245 and 75,774 um2 | 123.876 x 106.92 um (13,244.8 um2) | the same | 523.584 x 144.72 um (75,773.1 um2), 3.62:1, channels 8.316 um | the same | sign-off goals |
+| static IR drop | 1.5% a level | 0.28% | 0.29% | 0.80% | 0.83% | sign-off |
+| IR drop of both levels | 3% per rail | | | VDD 0.92%, VSS 0.93% | VDD 0.95%, VSS 0.97% | `make ir-split`, `ir-split-revb` |
+| clocks at the port registers across the pins | within 30 ps | | | 17.1 ps | 17.1 ps | `make port-clocks`, `port-clocks-revb` |
+| power (workload, TT) | | 15.5 mW | 16.0 mW | 91.5 mW | 94.8 mW | sign-off, estimate (typical-only SRAM views) |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
+| scan chains | every chain flushes | 4 chains | 4 chains | 20 chains | 20 chains | `make scan-flush`, `scan-flush-revb` |
+| control outputs after reset | none unknown | RTL and netlist pass | netlist pass | RTL and netlist pass | netlist pass | `make x-check`, `x-check-netlist`, `-revb` |
+| coverage | 90% lines and branches | 99.6% / 99.1% | the same | 100% / 99.8% | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (pending), 16 of 20 | the same (pending) | 28 of 30, 17 of 20 | the same | sign-off |
+| pin order | committed, held by the floorplan check | `flow/config/ulc_pol_pins.toml` | the same | `flow/config/ulc_top_pins.toml` | the same | `make check-floorplan-pol`, `-top`; sign-off frozen |
+| hand-off package | GDS, LEF, Liberty, netlist, SPEF, SDC, pins, timing | built | built, with the ECO scripts | built | built, with the ECO scripts | `make handoff` |
 
 ## Status
 
 Closed: the specification, interface, integration notes and review table
 (doc/), the bit-exact model and its cases, the full RTL (frozen at 1796646),
-both benches, constraints for `func` and `shift`, the flow from synthesis to
-GDS and views at both levels with the top built on the routed partition's
-views, the committed pin order, `make signoff`, rev A's hand-off package
-(`make handoff-reva`), and the own checks of scan, four-state reset, flat
-timing, clocks at the port registers, SLVT share, IR split and floorplan.
+both benches, constraints for `func` and `shift` at both periods, the flow from
+synthesis to GDS and views at both levels with the top built on the routed
+partition's views, the committed pin order, rev B's ECO rounds (`eco/`), `make
+signoff` over all four configurations, the hand-off packages of both revisions
+(`make handoff`), and the own checks of scan, four-state reset (RTL and routed
+netlists), flat timing, clocks at the port registers, SLVT share, IR split and
+floorplan at both revisions.
 
 Open, each listed in `signoff/pending`:
 
-- `ulc_pol:mutants:all`: 25 of 30 mutants caught, 26 needed. The five
-  survivors change no output by a reading of the RTL and in cycle-by-cycle
-  comparisons of every output over the 12 runs from four start states, though
-  no proof of the sign-off command decided them (runs/07-mutants.rst). The
-  top's `levels` check stays open while the partition is.
+- `ulc_pol:mutants:all` and `ulc_pol_revb:mutants:all`: 25 of 30 mutants
+  caught, 26 needed. The mutants are drawn from the frozen RTL, so both
+  revisions have the same draw. The five survivors change no output by a
+  reading of the RTL and in cycle-by-cycle comparisons of every output over the
+  12 runs from four start states, though no proof of the sign-off command
+  decided them (runs/07-mutants.rst). The top's `levels` check stays open at
+  both revisions while the partition is.
 
-Not done yet: rev B's timing ECO rounds, its sign-off and hand-off, and the
-release. Power and IR figures rest on typical-only SRAM models and are
-estimates.
+Power and IR figures rest on typical-only SRAM models and are estimates. The
+join of the chip's grid to the top's M7 straps is not analysed at this level
+(doc/integration.rst).
 
 ## Layout of the repository
 
