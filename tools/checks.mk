@@ -1,7 +1,9 @@
-# the project's own checks beyond sign-off, with outputs under build/checks and rev B's under build/checks_revb
+# the project's own checks beyond sign-off, with outputs under build/checks and rev B's and rev C's under
+# build/checks_revb and build/checks_revc
 
 CHECKS_DIR ?= build/checks
 REVB_CHECKS_DIR ?= build/checks_revb
+REVC_CHECKS_DIR ?= build/checks_revc
 CHECK_THREADS ?= 2
 PYTHON ?= python3
 
@@ -19,6 +21,12 @@ flat-timing-revb:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVB_TOP) \
 	    --pol-dir $(REVB_POL) --report build/signoff/ulc_top_revb/report.json --out $(REVB_CHECKS_DIR)/flat_timing
 
+# rev C's layouts, the partitions with their clock gates, at rev B's func period
+.PHONY: flat-timing-revc
+flat-timing-revc:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVC_TOP) \
+	    --pol-dir $(REVC_POL) --report build/signoff/ulc_top_revc/report.json --out $(REVC_CHECKS_DIR)/flat_timing
+
 # four-state run of each level's RTL from an all-X start through both resets at their minimum
 X_SIMULATE ?= poppy sim -f {filelist} {harness} --timescale 1ns/1ps --top x_harness -G TOP={top} --seed 1
 X_ARGS ?=
@@ -27,6 +35,29 @@ X_ARGS ?=
 x-check:
 	$(PYTHON) scripts/x_check.py --command "$(X_SIMULATE)" --out $(CHECKS_DIR)/x_check $(X_ARGS)
 
+# the patched RTL of rev C, whose SRAM clock gates start with their latches unknown
+.PHONY: x-check-revc
+# and a probe in each SRAM model fails on an unknown SRAM clock or enable once the reset has acted
+SRAM_PROBE := tests/xcheck/sram_probe.sv
+.PHONY: x-check-revc x-check-revc-rejects-bad
+x-check-revc: $(REVC_RTL)/ulc_pol.f
+	$(PYTHON) scripts/x_check.py --command "$(X_SIMULATE)" --rtl $(REVC_RTL) --probe $(SRAM_PROBE) \
+	    --out $(REVC_CHECKS_DIR)/x_check $(X_ARGS)
+
+# the probe on a copy of that RTL whose SRAM gates take an unknown enable must fail
+X_BAD_DIR := build/checks_revc/x_check_bad
+x-check-revc-rejects-bad: $(REVC_RTL)/ulc_pol.f
+	@rm -rf $(X_BAD_DIR) && mkdir -p $(X_BAD_DIR)/rtl
+	@cp -r $(REVC_RTL)/. $(X_BAD_DIR)/rtl/
+	@sed -i 's|^\(-f \)\?$(REVC_RTL)/|\1$(X_BAD_DIR)/rtl/|' $(X_BAD_DIR)/rtl/*.f
+	@sed -i "s|\.enable (ce)|.enable (1'bx)|" $(X_BAD_DIR)/rtl/common/ulc_sram_64x256.sv
+	@grep -q "enable (1'bx)" $(X_BAD_DIR)/rtl/common/ulc_sram_64x256.sv
+	@if $(PYTHON) scripts/x_check.py --command "$(X_SIMULATE)" --rtl $(X_BAD_DIR)/rtl --probe $(SRAM_PROBE) --levels pol \
+	    --out $(X_BAD_DIR)/out > $(X_BAD_DIR)/run.log 2>&1; then echo "the unknown SRAM enable passed"; exit 1; fi
+	@grep -q "^  x at sram clock" $(X_BAD_DIR)/run.log || (cat $(X_BAD_DIR)/run.log; exit 1)
+	@grep -m2 "x at sram clock" $(X_BAD_DIR)/run.log
+	@echo "the unknown SRAM enable was refused"
+
 # the same harness on the routed netlists, with the kit's cell models and their timing off
 # the harness comes first because the cell models set a 10 ps precision for every file read after them
 # scan_out is left out there: with scan_en low it shows the last flop of its chain, which sign-off compares in
@@ -34,7 +65,7 @@ x-check:
 X_NETLIST_SIMULATE ?= poppy sim -nospecify {harness} -f {filelist} --timescale 1ns/1ps --top x_harness -G TOP={top} \
     -G CHECK_SCAN=0 --seed 1
 
-.PHONY: x-check-netlist x-check-netlist-revb x-check-rejects-bad
+.PHONY: x-check-netlist x-check-netlist-revb x-check-netlist-revc x-check-rejects-bad
 x-check-netlist:
 	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
 	    --pol-dir $(POL) --top-dir $(TOP) --out $(CHECKS_DIR)/x_check_netlist
@@ -42,6 +73,10 @@ x-check-netlist:
 x-check-netlist-revb:
 	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
 	    --pol-dir $(REVB_POL) --top-dir $(REVB_TOP) --out $(REVB_CHECKS_DIR)/x_check_netlist
+
+x-check-netlist-revc:
+	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
+	    --pol-dir $(REVC_POL) --top-dir $(REVC_TOP) --probe $(SRAM_PROBE) --out $(REVC_CHECKS_DIR)/x_check_netlist
 
 # a small partition netlist passes, and a copy of it with one flop's reset cut fails
 x-check-rejects-bad:
@@ -65,6 +100,11 @@ port-clocks:
 port-clocks-revb:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVB_TOP) \
 	    --pol-dir $(REVB_POL) --out $(REVB_CHECKS_DIR)/port_clocks
+
+.PHONY: port-clocks-revc
+port-clocks-revc:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVC_TOP) \
+	    --pol-dir $(REVC_POL) --out $(REVC_CHECKS_DIR)/port_clocks
 
 # the netlist proof on two small netlists: a swap and a buffer must pass, an AND made an OR must end unequal
 EQUIV_CASES := tests/cases/equiv_netlists
