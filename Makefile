@@ -6,8 +6,9 @@ PYTHON ?= python3
 include flow/flow.mk
 include tools/sim.mk
 -include flow/backend.mk
-include tools/checks.mk
 include eco/eco.mk
+include eco/revc.mk
+include tools/checks.mk
 include flow/handoff.mk
 
 .PHONY: help ci signoff model-test cases vt-share vt-share-revb ir-split
@@ -49,6 +50,21 @@ ir-split-revb:
 	@mkdir -p $(REVB_CHECKS_DIR)
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revb --top build/signoff/ulc_top_revb --max-pct 3.0 \
 	    > $(REVB_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVB_CHECKS_DIR)/ir_split.txt; exit $$status
+
+# rev C: SLVT share against the specification's 32%, scan chains and IR split, as for rev B
+.PHONY: vt-share-revc scan-flush-revc ir-split-revc
+vt-share-revc: $(REVC_POL)/6_final.odb $(REVC_TOP)/6_final.odb
+	$(PYTHON) scripts/vt_share.py --max-pct 32 --macro 'fakeram7_\w+' --macro ulc_pol \
+	    ulc_pol=$(REVC_POL)/final.v ulc_top=$(REVC_TOP)/final.v
+
+scan-flush-revc:
+	$(PYTHON) scripts/scan_flush.py --jobs $(CHECK_THREADS) --pol $(REVC_POL)/final.v --top $(REVC_TOP)/final.v \
+	    --out $(REVC_CHECKS_DIR)/scan_flush
+
+ir-split-revc:
+	@mkdir -p $(REVC_CHECKS_DIR)
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revc --top build/signoff/ulc_top_revc --max-pct 3.0 \
+	    > $(REVC_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVC_CHECKS_DIR)/ir_split.txt; exit $$status
 
 # static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
 ir-split:
