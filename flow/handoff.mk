@@ -39,10 +39,17 @@ ECO_FILES_ulc_top = eco/ulc_top_round1.tcl eco/round.tcl eco/paths.tcl eco/eco.m
 $(eval $(call handoff_rules,revb,ulc_pol,$(REVB_POL),ulc_pol_revb,,$(ECO_FILES_ulc_pol)))
 $(eval $(call handoff_rules,revb,ulc_top,$(REVB_TOP),ulc_top_revb,$(REVB_POL_VIEW_FILES),$(ECO_FILES_ulc_top)))
 
-.PHONY: handoff-reva handoff-revb handoff
+# rev C from the clock-gate ECO, with the patch and the ECO scripts in the package
+REVC_POL_VIEW_FILES = $(addprefix $(REVC_POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_typical.lib ulc_pol_fast.lib)
+REVC_ECO_FILES = eco/revc_sram_clock_gate.patch eco/revc_gates.tcl eco/revc_timing.tcl eco/revc_arrivals.py eco/revc.mk
+$(eval $(call handoff_rules,revc,ulc_pol,$(REVC_POL),ulc_pol_revc,,eco/ulc_pol_revc.tcl $(REVC_ECO_FILES)))
+$(eval $(call handoff_rules,revc,ulc_top,$(REVC_TOP),ulc_top_revc,$(REVC_POL_VIEW_FILES),eco/ulc_top_revc.tcl $(REVC_ECO_FILES)))
+
+.PHONY: handoff-reva handoff-revb handoff-revc handoff
 handoff-reva: $(HANDOFF_OUT)/reva/ulc_pol/README.txt $(HANDOFF_OUT)/reva/ulc_top/README.txt
 handoff-revb: $(HANDOFF_OUT)/revb/ulc_pol/README.txt $(HANDOFF_OUT)/revb/ulc_top/README.txt
-handoff: handoff-reva handoff-revb
+handoff-revc: $(HANDOFF_OUT)/revc/ulc_pol/README.txt $(HANDOFF_OUT)/revc/ulc_top/README.txt
+handoff: handoff-reva handoff-revb handoff-revc
 
 # the builder on bad inputs, against the results of make signoff
 .PHONY: handoff-rejects-bad

@@ -14,8 +14,12 @@ step ir-split-rejects-bad python3 tests/test_ir_split.py
 step pin-order-rejects-bad python3 tests/test_pin_order.py
 step equiv-netlists-rejects-bad make equiv-netlists-rejects-bad NUM_THREADS="$threads"
 step x-check-rejects-bad make x-check-rejects-bad
+step revc-arrivals-rejects-bad python3 tests/test_revc_arrivals.py
+step x-check-revc-rejects-bad make x-check-revc-rejects-bad
 step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pol
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
+step rtl-revc make rtl-revc
+step signoff-pol-revc-function signoff run signoff/ulc_pol_revc.toml --only lock,design,bench --out build/signoff/ci_pol_revc
 step place-pol make place-pol NUM_THREADS="$threads"
 step equiv-pol make equiv-pol NUM_THREADS="$threads"
 step floorplan-pol make check-floorplan-pol

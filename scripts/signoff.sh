@@ -49,7 +49,25 @@ step x-check-netlist-revb make x-check-netlist-revb
 step vt-share-revb make vt-share-revb
 step ir-split-revb make ir-split-revb
 
-# hand-off packages of both revisions, and the builder on bad inputs
+# rev C: the clock-gate ECO on rev B's routed databases, partition first, each proved against the patched RTL and
+# signed off at 0.96969 ns
+step revc-pol make revc-pol NUM_THREADS="$threads"
+step equiv-revc-pol make equiv-revc-pol NUM_THREADS="$threads"
+step signoff-pol-revc signoff_level signoff/ulc_pol_revc.toml
+step revc-top make revc-top NUM_THREADS="$threads"
+step equiv-revc-top make equiv-revc-top NUM_THREADS="$threads"
+step signoff-top-revc signoff_level signoff/ulc_top_revc.toml
+
+# the own checks on rev C, with the four-state check of the patched RTL and of the routed netlists
+step flat-timing-revc make flat-timing-revc
+step port-clocks-revc make port-clocks-revc
+step scan-flush-revc make scan-flush-revc
+step x-check-revc make x-check-revc
+step x-check-netlist-revc make x-check-netlist-revc
+step vt-share-revc make vt-share-revc
+step ir-split-revc make ir-split-revc
+
+# hand-off packages of the three revisions, and the builder on bad inputs
 step handoff make handoff NUM_THREADS="$threads"
 step handoff-rejects-bad make handoff-rejects-bad
 

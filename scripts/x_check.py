@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--command", required=True,
                         help="simulator command for one level, with {top}, {harness} and {filelist} in it")
     parser.add_argument("--root", type=Path, default=ROOT, help="folder that the file lists count from")
+    parser.add_argument("--rtl", type=Path, default=Path("rtl"), help="folder of the simulation file lists, from the root")
     parser.add_argument("--levels", default="pol,top")
     parser.add_argument("--netlist", action="store_true", help="routed netlists with cell models instead of the RTL")
     parser.add_argument("--pol-dir", type=Path, default=ROOT / "build/flow/ulc_pol")
@@ -98,6 +99,8 @@ def main():
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
     parser.add_argument("--models", type=Path, default=ROOT / "rtl/models", help="SRAM and clock gate models")
+    parser.add_argument("--probe", type=Path, action="append", default=[],
+                        help="file read after the harness, such as the SRAM clock probe")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/x_check")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -125,18 +128,20 @@ def main():
                 failed = True
                 continue
         else:
-            filelist = args.root / f"rtl/ulc_{level}_sim.f"
+            filelist = args.root / args.rtl / f"ulc_{level}_sim.f"
             if not filelist.is_file():
                 print(f"ulc_{level}: FAIL, missing {filelist}")
                 failed = True
                 continue
-        if not harness.is_file():
-            print(f"ulc_{level}: FAIL, missing {harness}")
+        missing = [path for path in [harness, *args.probe] if not path.is_file()]
+        if missing:
+            print(f"ulc_{level}: FAIL, missing {', '.join(str(path) for path in missing)}")
             failed = True
             continue
 
         stamps = stamp(netlists)
-        command = args.command.format(top=int(level == "top"), harness=harness, filelist=filelist)
+        sources = " ".join(str(path) for path in [harness, *args.probe])
+        command = args.command.format(top=int(level == "top"), harness=sources, filelist=filelist)
         try:
             with open(log, "w") as out:
                 status = subprocess.run(shlex.split(command), cwd=args.root, stdout=out,
