@@ -65,3 +65,37 @@ Second reading
                frozen and reused before its last update is          in flight.
                written.
 ===  ========  ===================================================  ==============================================  ====================================
+
+Rev C review
+------------
+
+One reviewer who had no part in the change read the requirements and the
+section Rev C: SRAM clock gating of the plan before any work on it. The fixes
+are in the specification, section Rev C: SRAM clock gating.
+
+===  ========  ===================================================  ==============================================  ============================================
+#    severity  failing case                                         fix                                             covered by
+===  ========  ===================================================  ==============================================  ============================================
+C1   serious   A gate added in front of an SRAM's branch buffer     The gate replaces the buffer that drives the    ``make revc-pol``, ``make revc-top`` (SRAM
+               delays its clock by one gate delay. A whole 256-bit  clock pin alone, with the drive and threshold   clock arrivals and paths before and after,
+               bus loses it at once, in hold at FF or in setup at   that bring its arrival nearest to rev B's. The  eco/revc_arrivals.py, fails above 5 ps)
+               SS, and repair needs about a cell per bit, beyond    arrival stays within 5 ps of rev B's at SS and
+               1% of the cells.                                     FF.
+C2   minor     The net at an SRAM's ``ce_in`` lies behind the hold  The enable comes from the output of the         the arrival tables of C1 (gating setup and
+               cells of rev A and rev B, so an enable taken there   chip-enable logic, found by walking back        hold at each gate), sign-off ``slack``
+               arrives late against the gate's clock.               through buffers and hold cells.
+C3   minor     A gate on a shared branch buffer would need several  The replaced buffer must drive the SRAM pin     the ECO script's one-sink check, sign-off
+               enables or stop other flops. A gated net without     alone, which the ECO checks. The gate and its   ``power`` (per-SRAM rows, pins without
+               the RTL's name gets no activity, so the power        net keep the RTL's names.                       activity)
+               report clocks the SRAM at the full rate.
+C4   minor     Rev C's netlist has a gate that rev B's lacks, so    Each rev C netlist is proved equivalent to the  ``make equiv-revc-pol``,
+               it cannot be proved equal to the frozen netlist as   patched RTL, not to rev B's netlist.            ``make equiv-revc-top``, sign-off
+               rev B's rounds were.                                                                                 ``equiv``, ``rtl``, ``frozen``
+C5   minor     Rev B was allowed the SLVT room between 28% and      Rev C is held to the same cap of 32% per        ``make vt-share-revc``
+               32%, so a repair in rev C could cross the cap.       level.
+C6   minor     A mutant that holds a gate's enable high changes no  None in rev C. A survivor is listed with its    sign-off ``mutants`` on the patched RTL,
+               port, and the benches stay as released.              reading.                                        listed in signoff/pending where a survivor
+                                                                                                                    remains
+C7   minor     ``ulc_sram_128x64`` was named in no table of the     Named among the wrappers in the table of the    the specification's unit table
+               specification.                                       top's units.
+===  ========  ===================================================  ==============================================  ============================================

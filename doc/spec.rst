@@ -318,6 +318,7 @@ unit               function
 ``ulc_comb``       applies the weights, ``fhN_*`` output with skid buffer, weight SRAM
 ``ulc_ring_node``  the top's own node, first on the ring
 ``ulc_ring_ret``   register before ``ring_out``, masked by its synchronized reset
+wrappers           ``ulc_sram_128x64``, ``ulc_clkgate``, ``ulc_sync``
 =================  ===========================================================
 
 Each group has one 16x16 complex multiplier, shared by the correlation (three
@@ -491,4 +492,108 @@ RTL freeze
 The RTL of both levels is frozen at commit 1796646, the last change being the
 reset mask of ``ulc_ring_ret`` that the four-state check asked for. A later RTL
 change needs a reason from a report, a review or a failing test, and is listed
-here with it. Rev B changes no RTL.
+here with it. Rev B changes no RTL. Rev C changes it only through a patch
+that make applies to a copy (section Rev C: SRAM clock gating).
+
+Rev C: SRAM clock gating
+------------------------
+
+Rev C gates the clock of each SRAM macro with its chip enable, since the
+SRAM's Liberty charges the same energy on each rising clock edge whatever
+``ce_in`` is. The frozen RTL stays as it is, and make applies the patch
+eco/revc_sram_clock_gate.patch to a copy in build/rtl_revc (``make
+rtl-revc``). In each SRAM wrapper (``ulc_sram_64x256``, ``ulc_sram_128x64``)
+the patch adds a clock gate ``u_clk_gate`` (``ulc_clkgate``) that takes the
+wrapper's ``clk`` and ``ce`` and drives ``ram_clk``, the macro's new clock.
+Nothing else changes. The latch of the kit's ICG cell is open while the clock
+is low, so the macro receives only the rising edges at which ``ce`` is high.
+An edge with ``ce_in`` low writes nothing and leaves ``rd_out`` as it is, in
+the macro's simulation model and in its Liberty, so gating changes no
+register, SRAM word or port. The gated SRAMs are ``u_state.u_work_ram`` and
+``u_state.u_frozen_ram`` in each partition, and ``u_corr.u_ac_ram``,
+``u_corr.u_b_ram`` and ``u_comb.u_weight_ram`` in each group of the top
+(``u_group0``, ``u_group1``), 14 in all. The two correlation SRAMs of a group
+share one chip enable (``ram_ce`` of ``ulc_corr``) and have a gate each.
+
+Shift. The SRAMs are on no scan chain, and the test enable of their gates is
+held low, unlike that of the other clock gates (section Clocks). During a
+shift a macro takes an edge only where its latched ``ce`` is high, and ``ce``
+follows the shifted flops. The SRAM contents after a shift are undefined, as
+in rev A and rev B, where the macros were clocked in every cycle.
+
+Power-up. The gate's latch is unknown at power-up. While ``rst_n`` is low
+(at least 8 cycles, interface specification, section Resets), ``clk`` runs and
+the reset holds the SRAM enables low, so each latch takes 0 in the first low
+phase of the clock once its enable is low. The macro gets no edge until the
+initialization after release, which writes all words of both partition SRAMs
+and both banks of each weight SRAM at the top before any read (sections
+Partition ``ulc_pol`` and Top ``ulc_top``). A correlation word is used only
+after the current slot has stored it. The four-state check starts with the
+latches unknown and covers this on the patched RTL and the routed netlists.
+
+Revision. Rev C is rev B with this change, at rev B's period of 0.96969 ns,
+made as a functional ECO on rev B's routed databases of the partition and the
+top, while rev A and rev B stay as released. Each SRAM branch keeps to these
+rules:
+
+- The gate replaces the buffer that drives the macro's ``clk`` pin alone.
+- The gate's enable comes from the output of the chip-enable logic, ahead of
+  any hold cell in front of ``ce_in``.
+- The macro's clock arrival stays within 5 ps of rev B's at SS and at FF.
+  A larger shift moves a whole 256-bit or 64-bit bus at once.
+- At most 1% of a level's standard cells are touched, under the same SLVT
+  cap of 32%.
+
+Everything outside the 14 SRAM branches stays as rev B has it. Each rev C
+netlist is proved equivalent to the patched RTL, not to rev B's netlist.
+
+In rev B each SRAM clock pin is driven by one buffer (BUFx12f_ASAP7_75t_L)
+with that pin as its only sink, and the ECO stops if it finds otherwise. The
+gate takes the buffer's place under the RTL's instance and net names (for
+example ``u_state.u_work_ram.u_clk_gate.u_icg`` driving
+``u_state.u_work_ram.ram_clk``). Its enable is found by walking back from
+``ce_in`` through buffers and hold cells, and its test enable goes to a new
+tie-low cell. The cell is the kit's ICG cell of at least four times drive
+whose SRAM clock arrival comes nearest to the buffer's at both corners, so far
+ICGx8DC_ASAP7_75t_SL on every branch. Its clock pin (5.9 fF against the
+buffer's 2.3 fF) loads the feed net slightly more. The feed net keeps its
+wires and is only extended to the gate, since a feed net routed anew came out
+12% longer and moved its SRAM's clock by 3 ps more. Per SRAM one buffer is
+removed and a gate and a tie cell are added, and no cell is resized or moved.
+
+Power
+~~~~~
+
+The figures are from the sign-off power report at TT on the workload at
+1,031.25 MHz, and are estimates from the typical-only SRAM views. A gated SRAM
+draws its internal power of 2.774 mW only in the cycles with ``ce`` high
+(0.4% for the working state, 0.3% for the frozen weights, 0.44% for the
+correlations and 1.1% for the combiner weights) and keeps its leakage of
+0.129 mW. The partition then saves 2.774 x (0.996 + 0.997) = 5.53 mW, and the
+top's six SRAMs save 2.774 x (4 x 0.9956 + 2 x 0.989) = 16.53 mW. This leaves
+16.05 - 5.53 = 10.5 mW for the partition and 94.76 - 4 x 5.53 - 16.53 =
+56.1 mW for the top with its partitions, against goals of 11.0 mW and
+60.0 mW. The figures leave out the little clock power that the gates add, and
+include the 2.0 mW and 1.0 mW configured for each 64x256 and 128x64 SRAM
+(integration notes, section IR drop), which gating does not change.
+
+====================================  ==============  ==============  ==============
+figure (mW)                           rev B           rev C expected  rev C measured
+====================================  ==============  ==============  ==============
+partition power                       16.05           10.52
+partition internal                    9.27            3.74
+partition switching                   2.48            2.48
+partition leakage                     0.29            0.29
+partition clock                       1.18            1.18
+partition macro                       9.81            4.28
+top power, partitions included        94.76           56.11
+top internal, partitions excluded     21.24           4.71
+top switching, partitions excluded    2.50            2.50
+top leakage, partitions excluded      0.83            0.83
+top clock, partitions excluded        1.99            1.99
+top macro, partitions included        87.61           48.96
+SRAM, partition working state         2.903           0.140
+SRAM, partition frozen weights        2.903           0.137
+SRAM, top correlation                 2.903 to 2.905  0.141
+SRAM, top combiner weights            2.903 to 2.905  0.160
+====================================  ==============  ==============  ==============
