@@ -23,6 +23,8 @@ define prove
 	    || (tail -5 $(7)/reference.log; exit 1)
 	@$(PYTHON) $(FLOW_DIR)/scripts/drop_ports.py --top $(1) $(foreach port,$(6),--port $(port)) $(2) $(7)/in/netlist.v
 	@cp -r $(5) $(7)/in/stages
+	@# each stage of a level with hardened blocks needs their empty modules, as the reference has them
+	@$(if $(8),for stage in $(7)/in/stages/*.v; do cat $(7)/in/reference.v.boxes >> $$stage; done)
 	@# where the reference holds x (as the findings say), any value of the netlist is let pass there
 	@golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(7)/in/findings.txt && golden_x=dont_care; \
 	sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(abspath $(lib))'))|" \
