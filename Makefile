@@ -15,13 +15,15 @@ include flow/handoff.mk
 
 help:
 	@echo "make ci            checks that every landing runs (about 20 minutes)"
-	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds, sign-off of all four"
-	@echo "                   configurations, the own checks and both hand-off packages (about an hour)"
+	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds and the rev C clock-gate ECO,"
+	@echo "                   sign-off of all six configurations, the own checks and the hand-off packages (about 90 minutes)"
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"
 	@echo "make revb-pol      rev B round of the partition on rev A's routed database; revb-top for the top"
-	@echo "make handoff       hand-off packages of both revisions from the last make signoff (handoff-reva, -revb)"
+	@echo "make revc-pol      rev C clock-gate ECO of the partition on rev B's routed database; revc-top for the top"
+	@echo "make rtl-revc      the rev C patch applied to a copy of the frozen RTL in build/rtl_revc"
+	@echo "make handoff       hand-off packages of the three revisions from the last make signoff (handoff-reva, -revb, -revc)"
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh

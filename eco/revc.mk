@@ -86,9 +86,17 @@ $(REVC_OUT)/%/6_final.odb: $(REVC_OUT)/%/finish.sum
 	    TIMING_CORNER=$(corner) TIMING_OUT=$(@D)/reports/final $(call revc_env,$*) \
 	    $(call layout,eco/revc_timing.tcl,$(@D)/reports/final/$(corner).log) \
 	    || (rm -f $@; tail -20 $(@D)/reports/final/$(corner).log; exit 1);)
-	@$(PYTHON) eco/revc_arrivals.py --start $(@D)/reports/start --final $(@D)/reports/final --max-shift-ps 5 \
-	    > $(@D)/reports/arrivals.txt || (rm -f $@; cat $(@D)/reports/arrivals.txt; exit 1)
-	@cat $(@D)/reports/arrivals.txt
+
+# each SRAM's clock arrival and paths against rev B's, from the tables of the start and the final database
+.PHONY: revc-arrivals-pol revc-arrivals-top
+revc-arrivals-pol: $(REVC_POL)/6_final.odb
+revc-arrivals-top: $(REVC_TOP)/6_final.odb
+revc-arrivals-pol revc-arrivals-top:
+	@mkdir -p $(REVC_CHECKS_DIR)
+	@level=$(if $(findstring pol,$@),ulc_pol,ulc_top); \
+	$(PYTHON) eco/revc_arrivals.py --start $(REVC_OUT)/$$level/reports/start --final $(REVC_OUT)/$$level/reports/final \
+	    --max-shift-ps 5 > $(REVC_CHECKS_DIR)/arrivals_$$level.txt; status=$$?; cat $(REVC_CHECKS_DIR)/arrivals_$$level.txt; \
+	    exit $$status
 
 # GDS, at the top with the rev C partition's layout
 $(REVC_OUT)/%/gds.sum: FORCE $(REVC_OUT)/%/6_final.odb

@@ -3,6 +3,7 @@ read_views {slow fast}
 read_db $::env(ECO_START)
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $out_dir/reports
 file mkdir $reports
 
@@ -162,6 +163,36 @@ foreach pass {rough legal} {
     }
 }
 close $choice
+
+# An enable whose logic lies far from its gates gets a buffer beside its driver for the gates' pins. Group 1's
+# correlation enable comes from an INVx1 140 um away, which gave the two gates 0.40 ns of slew at SS against
+# Liberty's 0.32 ns.
+estimate_parasitics -placement
+set enable_buffers {}
+foreach enable [lsort -unique [lmap branch $gates { dict get $branch enable_net }]] {
+    set pins {}
+    set slew 0
+    foreach branch $gates {
+        if {[dict get $branch enable_net] ne $enable} continue
+        set pin [get_pins [[dict get $branch gate] getName]/ENA]
+        lappend pins $pin
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set driver [driver_of $enable]
+    puts [format "revc: enable %s from %s, %.1f ps of slew at the gates" [$enable getName] \
+        [[$driver getInst] getName] $slew]
+    if {$slew <= $enable_slew_limit} continue
+    lassign [$driver getAvgXY] found x y
+    set name [regsub {\.u_icg/ENA$} [get_full_name [lindex $pins 0]] {}]
+    insert_buffer -buffer_cell $enable_buffer -load_pins $pins -buffer_name $name.enable_buffer \
+        -net_name $name.enable -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach inst [$block getInsts] {
+    if {[string match *.enable_buffer* [$inst getName]] && ![dict exists $start [$inst getName]]} {
+        lappend enable_buffers $inst
+    }
+}
+if {[llength $enable_buffers]} { place_new $enable_buffers }
 
 estimate_parasitics -placement
 foreach branch $gates {

@@ -52,9 +52,11 @@ step ir-split-revb make ir-split-revb
 # rev C: the clock-gate ECO on rev B's routed databases, partition first, each proved against the patched RTL and
 # signed off at 0.96969 ns
 step revc-pol make revc-pol NUM_THREADS="$threads"
+step revc-arrivals-pol make revc-arrivals-pol
 step equiv-revc-pol make equiv-revc-pol NUM_THREADS="$threads"
 step signoff-pol-revc signoff_level signoff/ulc_pol_revc.toml
 step revc-top make revc-top NUM_THREADS="$threads"
+step revc-arrivals-top make revc-arrivals-top
 step equiv-revc-top make equiv-revc-top NUM_THREADS="$threads"
 step signoff-top-revc signoff_level signoff/ulc_top_revc.toml
 
