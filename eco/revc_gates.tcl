@@ -102,14 +102,7 @@ foreach branch $branches {
     [$gate findITerm GCLK] connect $clock_net
     [$gate findITerm ENA] connect [dict get $branch enable_net]
 
-    set tie [odb::dbInst_create $block $tie_master $wrapper.u_clk_gate.u_tie]
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    set tie_net [odb::dbNet_create $block $wrapper.u_clk_gate.test_en]
-    [$tie findITerm L] connect $tie_net
-    [$gate findITerm SE] connect $tie_net
     dict set branch gate $gate
-    dict set branch tie $tie
     lappend gates $branch
 }
 global_connect
@@ -135,8 +128,6 @@ proc shift {macro} {
 # the gate's drive and threshold that keep the SRAM's clock arrival nearest to the buffer's at both corners
 # Gates on one feed load each other, so every drive is first tried with the gate in the buffer's place and the
 # other gates as last chosen, and the nearest few are then tried again at their legal places.
-set ties [lmap branch $gates { dict get $branch tie }]
-place_new $ties
 set choice [open $reports/eco_gate_choice.txt w]
 foreach pass {rough legal} {
     foreach branch $gates {
@@ -163,6 +154,22 @@ foreach pass {rough legal} {
     }
 }
 close $choice
+
+# the tie cells come last, beside their gates, so that they take no place that a gate could have
+set ties {}
+foreach branch $gates {
+    set gate [dict get $branch gate]
+    set name [regsub {\.u_icg$} [$gate getName] {}]
+    set tie [odb::dbInst_create $block $tie_master $name.u_tie]
+    $tie setLocation {*}[$gate getLocation]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block $name.test_en]
+    [$tie findITerm L] connect $tie_net
+    [$gate findITerm SE] connect $tie_net
+    lappend ties $tie
+}
+global_connect
+place_new $ties
 
 # An enable whose logic lies far from its gates gets a buffer beside its driver for the gates' pins. Group 1's
 # correlation enable comes from an INVx1 140 um away, which gave the two gates 0.40 ns of slew at SS against

@@ -9,6 +9,10 @@ lappend gate_masters ICGx8DC_ASAP7_75t_R
 set shortlist_length 4
 set tie_cell TIELOx1_ASAP7_75t_R
 
+# an enable buffer above half of Liberty's 320 ps slew limit at SS, on the placement's estimate
+set enable_slew_limit 160
+set enable_buffer BUFx4f_ASAP7_75t_R
+
 # 1% of rev B's 39,834 routed standard cells
 set cell_budget 398
 
