@@ -138,6 +138,18 @@ def liberty_cells(args, work):
     return cells
 
 
+# Liberty gives no function for the clock gates, so each one that a netlist places is the repository's model of
+# ICGx1_ASAP7_75t_R under its own name: every drive and flavour gates the same way
+def clock_gate_models(netlists, work):
+    model = (ROOT / "rtl/models/ICGx1_ASAP7_75t_R.sv").read_text()
+    names = {"ICGx1_ASAP7_75t_R"}
+    for path in netlists:
+        names.update(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", Path(path).read_text(), re.M))
+    models = work / "clock_gates.sv"
+    models.write_text("\n".join(re.sub(r"\bICGx1_ASAP7_75t_R\b", name, model) for name in sorted(names)))
+    return models
+
+
 def simulate(args, level, chains, netlists, work):
     ports = len(chains)
     longest = max(chain["length"] for chain in chains)
@@ -150,7 +162,7 @@ def simulate(args, level, chains, netlists, work):
 
     # build
     binary = work / "obj" / "scan_harness"
-    sources = [str(work.parent / "cells.v"), str(ROOT / "rtl/models/ICGx1_ASAP7_75t_R.sv"),
+    sources = [str(work.parent / "cells.v"), str(clock_gate_models(netlists, work)),
                str(ROOT / "rtl/models/fakeram7_64x256.sv"), str(ROOT / "rtl/models/fakeram7_128x64.sv"),
                *[str(path) for path in netlists], str(ROOT / "tests/scan/scan_harness.sv")]
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
