@@ -30,6 +30,22 @@ ulc_pol_revb,synth_cells,21854
 ulc_pol_revb,timed_endpoints,17632
 ulc_pol_revb,touched_cells_share,0.00154621
 ulc_pol_revb,wire_length_um,181635
+ulc_pol_revc,bench_cycles_per_snapshot,18
+ulc_pol_revc,cell_area_um2,3836
+ulc_pol_revc,core_area_um2,12751
+ulc_pol_revc,die_area_um2,13244.8
+ulc_pol_revc,excepted_endpoints,244
+ulc_pol_revc,exceptions,9
+ulc_pol_revc,hold_slack_ns,0.009189
+ulc_pol_revc,max_delays_ns,1
+ulc_pol_revc,period_ns,0.96969
+ulc_pol_revc,power_mw,10.4893
+ulc_pol_revc,setup_slack_ns,0.043245
+ulc_pol_revc,snapshot_rate_msps,57.2921
+ulc_pol_revc,synth_cells,22068
+ulc_pol_revc,timed_endpoints,17636
+ulc_pol_revc,touched_cells_share,0.000237822
+ulc_pol_revc,wire_length_um,181694
 ulc_top,bench_cycles_per_sample,18
 ulc_top,cell_area_um2,5592.45
 ulc_top,core_area_um2,74334.2
@@ -61,3 +77,19 @@ ulc_top_revb,synth_cells,29932
 ulc_top_revb,timed_endpoints,23738
 ulc_top_revb,touched_cells_share,0.00055232
 ulc_top_revb,wire_length_um,295851
+ulc_top_revc,bench_cycles_per_sample,18
+ulc_top_revc,cell_area_um2,5595.73
+ulc_top_revc,core_area_um2,74334.2
+ulc_top_revc,die_area_um2,75773.1
+ulc_top_revc,excepted_endpoints,340
+ulc_top_revc,exceptions,9
+ulc_top_revc,hold_slack_ns,0.01032
+ulc_top_revc,max_delays_ns,1
+ulc_top_revc,period_ns,0.96969
+ulc_top_revc,power_mw,55.9116
+ulc_top_revc,sample_rate_msps,57.2921
+ulc_top_revc,setup_slack_ns,0.04723
+ulc_top_revc,synth_cells,30451
+ulc_top_revc,timed_endpoints,23750
+ulc_top_revc,touched_cells_share,0.000502084
+ulc_top_revc,wire_length_um,296261
