@@ -299,6 +299,37 @@ is held by the design's ``target_ns`` and a goal on ``period_ns``. A second goal
 keeps the cells added, resized and moved over all rounds under 4% of rev A's
 routed standard cells.
 
+Rev C clock-gate ECO
+--------------------
+
+Rev C's change is RTL, so it comes as a patch
+(``eco/revc_sram_clock_gate.patch``) that ``make rtl-revc`` applies to a copy of
+the frozen RTL in ``build/rtl_revc``. A hunk that no longer applies stops the
+build. The copy is synthesized with the same script and settings as rev A
+(``build/synth_revc``), which gives sign-off's ``equiv`` and the size check
+their netlist and the equivalence proof its hints.
+
+``make revc-pol`` and ``revc-top`` run ``eco/ulc_pol_revc.tcl`` and
+``ulc_top_revc.tcl``, each a few settings and ``eco/revc_gates.tcl``, on a copy
+of rev B's final database, then the flow's final stage, GDS and views; the top
+is timed with the rev C partition's views. The script and its rules are
+described in the specification, section Rev C: SRAM clock gating. It stops on
+an SRAM clock pin that is not the one sink of a buffer, on a count over its
+budget of 1% of the level's standard cells, and on a router marker, antenna
+violation or unrouted net. ``eco/revc_timing.tcl`` times rev B's database and
+rev C's at each corner in a session of its own, and ``make revc-arrivals-pol``
+and ``revc-arrivals-top`` compare the SRAM tables. ``make equiv-revc-pol`` and
+``equiv-revc-top`` prove each rev C netlist against the patched RTL.
+
+The rev C configurations (``signoff/LEVEL_revc.toml``) read the patched copy
+and its synthesis, take the rev C partition's views at the top, and freeze
+ports, logic, clock tree, pins, pin order and outline against rev B's final
+DEF, with the replaced buffers, the new gates and the SRAMs whose clock net
+changes listed under ``except``. Their goals hold the period at 0.96969 ns, the
+cells added, removed, resized and moved under 1% of rev B's routed standard
+cells, and the power at 11.0 mW for the partition and 60.0 mW for the top with
+its partitions.
+
 Hand-off package
 ----------------
 
@@ -320,8 +351,9 @@ sign-off's, Liberty pins other than the LEF's, or a GDS whose top cell or size
 differs from the LEF. In scan shift the clock gates' enables are held high, and
 OpenSTA with the kit's clock-gate views then stops the clock at them, so a
 reader needs gate views without that condition to time the shift paths behind
-the gates. Rev B calls the same script with its own flow folder and sign-off
-configuration, and ``--extra`` adds its ECO scripts.
+the gates. Rev B and rev C call the same script with their own flow folders and
+sign-off configurations, and ``--extra`` adds their ECO scripts, rev C's with
+the patch.
 
 Results
 -------

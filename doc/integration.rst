@@ -12,37 +12,44 @@ section Hand-off views, and these notes give what the chip needs beyond them.
 Ports, handshakes, registers and resets are defined in the interface
 specification, which is cited here rather than repeated.
 
-Figures come from the ``make signoff`` run of release 1.0 on a clean
-checkout: the sign-off of both levels at both revisions and the flat timing,
-port-clock, IR split and scan flush checks that it runs.
+Figures come from the ``make signoff`` run of release 1.1 on a clean
+checkout: the sign-off of both levels at the three revisions and the flat
+timing, port-clock, IR split and scan flush checks that it runs. Rev A's and
+rev B's figures are those of release 1.0, which that run gave again.
 Positions are in um from the lower left corner of the top's die, with the top
 in R0.
 
 Revisions
 ---------
 
-Both revisions are delivered, each with its own hand-off package. Rev A runs
+Three revisions are delivered, each with its own hand-off package. Rev A runs
 ``clk`` at 983.04 MHz (1.01725 ns). Rev B runs it at 1,031.25 MHz, the
 fronthaul's 25.78125 Gb/s line clock divided by 25, with a period of 969.69 ps.
 Rev B was reached by one timing ECO round at each level on rev A's routed
-databases (the Flow document, section Timing ECO). The outline, pins and their
-order, macros, power grid and clock tree are the same in both, so the outline,
-pin, power, reset, ring and scan data below hold for both revisions.
+databases (the Flow document, section Timing ECO). Rev C is rev B at the same
+clock with the clock of each SRAM gated by its chip enable, a functional ECO on
+rev B's routed databases (the specification, section Rev C: SRAM clock
+gating). The outline, pins and their order, macros, power grid and the clock
+tree outside the 14 SRAM branches are the same in all three, so the outline,
+pin, reset, ring and scan data below hold for every revision.
 
-==================================  ===============================  ===============================
-item                                rev A                            rev B
-==================================  ===============================  ===============================
-``clk`` period in ``func``          1017.25 ps                       969.69 ps
-port budgets on ``clk``             406.9 ps in, 457.8 ps out        387.9 ps in, 436.4 ps out
-partition cells, routed             25,223                           25,229 (6 buffers added, 33
-                                                                     cells resized)
-top's own cells, routed             39,832                           39,834 (2 added, 19 resized,
-                                                                     1 moved by one row)
-GDS, netlist, SPEF, Liberty         rev A's                          rev B's, with the rounds'
-                                                                     cells and wires
-==================================  ===============================  ===============================
+==================================  =========================  =========================  ===========================
+item                                rev A                      rev B                      rev C
+==================================  =========================  =========================  ===========================
+``clk`` period in ``func``          1017.25 ps                 969.69 ps                  969.69 ps
+port budgets on ``clk``             406.9 ps in, 457.8 ps out  387.9 ps in, 436.4 ps out  as rev B
+partition cells, routed             25,223                     25,229 (6 buffers added,   25,231 (2 buffers replaced
+                                                               33 cells resized)          by gates, 2 ties added)
+top's own cells, routed             39,832                     39,834 (2 added, 19        39,842 (6 buffers replaced
+                                                               resized, 1 moved)          by gates, 6 ties and 2
+                                                                                          enable buffers added)
+SRAM clocks                         free-running               free-running               gated by ``ce``
+power, TT workload                  15.5 and 91.5 mW           16.0 and 94.8 mW           10.5 and 55.9 mW
+GDS, netlist, SPEF, Liberty         rev A's                    rev B's                    rev C's
+==================================  =========================  =========================  ===========================
 
-A chip built for one revision can take the other's views without a change of
+The power row gives the partition and the whole top, partitions included. A
+chip built for one revision can take another's views without a change of
 floorplan or grid, but the timing views and the netlists differ and must come
 from the same revision.
 
@@ -177,43 +184,48 @@ IR drop
 The static analysis of each level holds every supply pin shape at the ideal
 supply of 0.7 V, with the power of the workload run at TT. That power is
 15.5 mW for each partition and 91.5 mW for the whole top, partitions
-included, at rev A, and 16.0 mW and 94.8 mW at rev B. The SRAM power in it is what the typical Liberty view and the
+included, at rev A, 16.0 mW and 94.8 mW at rev B, and 10.5 mW and 55.9 mW at
+rev C, whose gated SRAMs draw their clock energy only in the cycles with
+``ce`` high. The SRAM power in it is what the typical Liberty view and the
 configured 2.0 mW for each ``fakeram7_64x256`` and 1.0 mW for each
 ``fakeram7_128x64`` give. Because the drops of the levels add, the
 specification's limit of 3% per rail is shared as 1.5% for the partition and
 1.5% for the top. Percentages are of 0.7 V.
 
-=========================================  ====  =====  ===================  ===================
-figure                                     rail  limit  rev A                rev B
-=========================================  ====  =====  ===================  ===================
-partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)
-partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)
-top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)
-top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)
-top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)
-top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)
-both levels (IR split)                     VDD   3%     0.92%                0.95%
-both levels (IR split)                     VSS   3%     0.93%                0.97%
-=========================================  ====  =====  ===================  ===================
+=========================================  ====  =====  ===================  ===================  ===================
+figure                                     rail  limit  rev A                rev B                rev C
+=========================================  ====  =====  ===================  ===================  ===================
+partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)      0.22% (1.54 mV)
+partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)      0.22% (1.54 mV)
+top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)      0.47% (3.27 mV)
+top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)      0.48% (3.36 mV)
+top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)   0.45% (``u_pol0``)
+top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)   0.44% (``u_pol0``)
+both levels (IR split)                     VDD   3%     0.92%                0.95%                0.67%
+both levels (IR split)                     VSS   3%     0.93%                0.97%                0.66%
+=========================================  ====  =====  ===================  ===================  ===================
 
-The top's worst points lie at the weight SRAM of group 0 (``VDD``) and the
-``b`` SRAM of group 1 (``VSS``). The split gives the chip's grid no share of
-the 3%. Any drop in the chip's grid at the top's M7 straps, along them between
-the M8 crossings, and in the V7 vias adds to every figure above, and the
-specification's limit holds at the cells only while that drop stays within
-what the two levels leave unused: 2.08% on ``VDD`` and 2.07% on ``VSS`` at
-rev A, 2.05% and 2.03% at rev B.
+At rev A and rev B the top's worst points lie at the weight SRAM of group 0
+(``VDD``) and the ``b`` SRAM of group 1 (``VSS``). At rev C, with the SRAMs
+gated, both lie at the leaf clock buffer ``clkbuf_leaf_47_clk`` of the band
+(x = 135.2 um). The split gives the chip's grid no share of the 3%. Any drop in
+the chip's grid at the top's M7 straps, along them between the M8 crossings,
+and in the V7 vias adds to every figure above, and the specification's limit
+holds at the cells only while that drop stays within what the two levels leave
+unused: 2.08% on ``VDD`` and 2.07% on ``VSS`` at rev A, 2.05% and 2.03% at rev
+B, 2.33% and 2.34% at rev C. A chip that may carry rev A or rev B must keep to
+their smaller room.
 
 Clocks
 ------
 
-============  ===========  ===========  ============  ============  ============
-clock         edge, layer  position     mode          rev A         rev B
-============  ===========  ===========  ============  ============  ============
-``clk``       south, M5    x 261.804    func          1017.25 ps    969.69 ps
-``clk``       south, M5    x 261.804    shift         10 ns         10 ns
-``ring_clk``  east, M4     y 7.404      func, shift   10 ns         10 ns
-============  ===========  ===========  ============  ============  ============
+============  ===========  ===========  ============  ============  ============  ============
+clock         edge, layer  position     mode          rev A         rev B         rev C
+============  ===========  ===========  ============  ============  ============  ============
+``clk``       south, M5    x 261.804    func          1017.25 ps    969.69 ps     969.69 ps
+``clk``       south, M5    x 261.804    shift         10 ns         10 ns         10 ns
+``ring_clk``  east, M4     y 7.404      func, shift   10 ns         10 ns         10 ns
+============  ===========  ===========  ============  ============  ============  ============
 
 ``ring_clk`` is asynchronous to ``clk``. Each clock has one tree in the top,
 which feeds the partitions' clock pins and the top's own registers, and each
@@ -223,32 +235,39 @@ registers that meet the top's ports at that arrival. The table gives the
 mean arrival at the top's port registers from the sign-off run, counted from
 the clock pin.
 
-=============================================================  ======  ================  ================
-figure                                                         corner  rev A             rev B
-=============================================================  ======  ================  ================
-``clk``, mean arrival at the 95 port registers                 SS      304.7 ps          304.7 ps
-``clk``, mean arrival at the 95 port registers                 TT      222.5 ps          222.5 ps
-``clk``, mean arrival at the 95 port registers                 FF      176.9 ps          176.9 ps
-``clk``, largest distance of a port register from mean         SS      9.1 ps            9.1 ps
-``clk``, largest distance of a port register from mean         FF      9.3 ps            9.3 ps
-``ring_clk``, mean arrival at the 56 port registers            SS      287.0 ps          287.0 ps
-``ring_clk``, mean arrival at the 56 port registers            TT      220.8 ps          220.7 ps
-``ring_clk``, mean arrival at the 56 port registers            FF      183.0 ps          182.9 ps
-``ring_clk``, largest distance of a port register from mean    SS      3.8 ps            3.8 ps
-``ring_clk``, largest distance of a port register from mean    FF      3.2 ps            3.2 ps
-``clk``, earliest and latest sink of the top's tree            SS      113.2, 336.2 ps   113.2, 336.2 ps
-``ring_clk``, earliest and latest sink of the top's tree       SS      187.0, 293.1 ps   187.0, 293.1 ps
-=============================================================  ======  ================  ================
+=============================================================  ======  ================  ================  ================
+figure                                                         corner  rev A             rev B             rev C
+=============================================================  ======  ================  ================  ================
+``clk``, mean arrival at the 95 port registers                 SS      304.7 ps          304.7 ps          306.0 ps
+``clk``, mean arrival at the 95 port registers                 TT      222.5 ps          222.5 ps          223.3 ps
+``clk``, mean arrival at the 95 port registers                 FF      176.9 ps          176.9 ps          177.5 ps
+``clk``, largest distance of a port register from mean         SS      9.1 ps            9.1 ps            14.4 ps
+``clk``, largest distance of a port register from mean         FF      9.3 ps            9.3 ps            9.1 ps
+``ring_clk``, mean arrival at the 56 port registers            SS      287.0 ps          287.0 ps          287.1 ps
+``ring_clk``, mean arrival at the 56 port registers            TT      220.8 ps          220.7 ps          220.9 ps
+``ring_clk``, mean arrival at the 56 port registers            FF      183.0 ps          182.9 ps          183.1 ps
+``ring_clk``, largest distance of a port register from mean    SS      3.8 ps            3.8 ps            3.8 ps
+``ring_clk``, largest distance of a port register from mean    FF      3.2 ps            3.2 ps            3.2 ps
+``clk``, earliest and latest sink of the top's tree            SS      113.2, 336.2 ps   113.2, 336.2 ps   113.2, 339.8 ps
+``ring_clk``, earliest and latest sink of the top's tree       SS      187.0, 293.1 ps   187.0, 293.1 ps   187.1, 293.2 ps
+=============================================================  ======  ================  ================  ================
 
 Sign-off holds the port registers at 5% of the period (50.9 ps at rev A, 48.5 ps
-at rev B) on ``clk`` in ``func`` and 0.5 ns otherwise. The rev B rounds left the
+at rev B and rev C) on ``clk`` in ``func`` and 0.5 ns otherwise. The rev B rounds left the
 trees as they were. The earliest and latest sinks are from the
 final stage's latency report, with the timing derates applied, and the
 earliest ``clk`` sink is the clock pin of ``u_pol1``. The port-clock check
 compares the clock arrival on both sides of every partition pin and finds at
-most 17.1 ps between them at both revisions (SS, ring inputs of ``u_pol3``),
-against its limit
-of 30 ps.
+most 17.1 ps between them at all three revisions (SS, ring inputs of
+``u_pol3``), against its limit of 30 ps.
+
+In rev C each SRAM's clock passes its gate, whose clock pin loads the tree
+net that fed the replaced buffer a little more. The registers on those feed
+nets see their clock up to 5.7 ps later at SS in the partition and up to
+14 ps off the mean at the top's port registers of ``u_group0.u_comb``, within
+sign-off's 48.5 ps. The SRAM clock arrivals against rev B are given in the run
+record "Rev C and release 1.1". Thirteen are within 3.6 ps, and the weight SRAM of group
+0 at the top arrives 5.7 ps late at SS, over the specification's 5 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -398,7 +417,7 @@ figure                                     dependence on the SRAM views
 =========================================  ===================================================
 slack of paths into and out of an SRAM     the typical view is used at SS and FF, with a derate
                                            of 0.90 and 1.10 in place of 0.95 and 1.05
-power of each level, both revisions        SRAM power is what the typical view and the
+power of each level, every revision        SRAM power is what the typical view and the
                                            configured 2.0 and 1.0 mW give
 IR drop, every row of its table            follows from that power
 =========================================  ===================================================
@@ -408,16 +427,18 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the ``make signoff`` run of release 1.0 each
-level is SIGNOFF OPEN at both revisions: the partition on its mutant score
+The design is not signed off. In the ``make signoff`` run of release 1.1 each
+level is SIGNOFF OPEN at every revision: the partition on its mutant score
 alone, the top on its ``levels`` check alone, which stays open while the
 partition is.
 
 ======================================  ==================================================
 item                                    state
 ======================================  ==================================================
-partition mutants, both revisions       25 of 30 caught, 26 needed, listed as pending
-top ``levels`` check, both revisions    open while the partition's run is open
+partition mutants, every revision       25 of 30 caught, 26 needed, listed as pending
+top ``levels`` check, every revision    open while the partition's run is open
+rev C SRAM clock of ``u_group0``'s      5.7 ps after rev B's at SS, against 5 ps, listed
+weight SRAM                             as pending
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed
@@ -425,4 +446,6 @@ change of ``scan_en``, capture          not timed
 
 The five surviving mutants of the partition change no output by a reading of
 the RTL and in cycle-by-cycle comparisons of every output, but no proof has
-decided them. The top's own mutant draw passes with 28 of 30 and 17 of 20.
+decided them. Rev C's draw from the patched RTL keeps four of them and adds
+one, in the normalizing shift of the tracker. The top's own mutant draw passes
+with 28 of 30 and 17 of 20.

@@ -554,12 +554,23 @@ example ``u_state.u_work_ram.u_clk_gate.u_icg`` driving
 ``u_state.u_work_ram.ram_clk``). Its enable is found by walking back from
 ``ce_in`` through buffers and hold cells, and its test enable goes to a new
 tie-low cell. The cell is the kit's ICG cell of at least four times drive
-whose SRAM clock arrival comes nearest to the buffer's at both corners, so far
+whose SRAM clock arrival comes nearest to the buffer's at both corners,
 ICGx8DC_ASAP7_75t_SL on every branch. Its clock pin (5.9 fF against the
 buffer's 2.3 fF) loads the feed net slightly more. The feed net keeps its
 wires and is only extended to the gate, since a feed net routed anew came out
 12% longer and moved its SRAM's clock by 3 ps more. Per SRAM one buffer is
 removed and a gate and a tie cell are added, and no cell is resized or moved.
+An enable whose gates see more than 160 ps of slew on the placement's
+estimate gets a buffer beside its driver for the gates' pins, which the two
+enables of group 1 at the top take, since their logic lies up to 140 um from
+the gates.
+
+Thirteen SRAM clocks arrive within 3.6 ps of rev B's at SS and FF. The clock of
+``u_group0.u_comb.u_weight_ram`` arrives 5.7 ps late at SS (+3.0 ps at FF),
+over the 5 ps. Its gate and that of ``u_group0.u_corr.u_ac_ram`` hang on one
+feed net driven by a ``BUFx4f_ASAP7_75t_L``, which their larger clock pins slow
+by 9.8 ps, and no faster gate exists. No path into or out of that SRAM loses
+more than 6 ps of slack against rev B.
 
 Power
 ~~~~~
@@ -580,20 +591,24 @@ include the 2.0 mW and 1.0 mW configured for each 64x256 and 128x64 SRAM
 ====================================  ==============  ==============  ==============
 figure (mW)                           rev B           rev C expected  rev C measured
 ====================================  ==============  ==============  ==============
-partition power                       16.05           10.52
-partition internal                    9.27            3.74
-partition switching                   2.48            2.48
-partition leakage                     0.29            0.29
-partition clock                       1.18            1.18
-partition macro                       9.81            4.28
-top power, partitions included        94.76           56.11
-top internal, partitions excluded     21.24           4.71
-top switching, partitions excluded    2.50            2.50
-top leakage, partitions excluded      0.83            0.83
-top clock, partitions excluded        1.99            1.99
-top macro, partitions included        87.61           48.96
-SRAM, partition working state         2.903           0.140
-SRAM, partition frozen weights        2.903           0.137
-SRAM, top correlation                 2.903 to 2.905  0.141
-SRAM, top combiner weights            2.903 to 2.905  0.160
+partition power                       16.05           10.52           10.49
+partition internal                    9.27            3.74            3.73
+partition switching                   2.48            2.48            2.46
+partition leakage                     0.29            0.29            0.29
+partition clock                       1.18            1.18            1.15
+partition macro                       9.81            4.28            4.28
+top power, partitions included        94.76           56.11           55.91
+top internal, partitions excluded     21.24           4.71            4.69
+top switching, partitions excluded    2.50            2.50            2.43
+top leakage, partitions excluded      0.83            0.83            0.83
+top clock, partitions excluded        1.99            1.99            1.91
+top macro, partitions included        87.61           48.96           48.85
+SRAM, partition working state         2.903           0.140           0.140
+SRAM, partition frozen weights        2.903           0.137           0.138
+SRAM, top correlation                 2.903 to 2.905  0.141           0.141 to 0.142
+SRAM, top combiner weights            2.903 to 2.905  0.160           0.162
 ====================================  ==============  ==============  ==============
+
+The measured figures come from the ``make signoff`` run of release 1.1. Both
+levels meet their goals. The power report found activity on every pin, the
+gated clock nets included, and each gate draws 1.6 to 2.6 uW.

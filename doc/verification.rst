@@ -812,3 +812,71 @@ clock tree as it is, no port-register clock difference moved by more than
 0.02 ps, and the chains have rev A's lengths and polarities. The flat timing
 took 9 s, the port-register clocks 7 s and the scan flush three and a half
 minutes with two build threads.
+
+Rev C
+~~~~~
+
+Rev C's layouts are checked by the same scripts on the folders of
+``build/flow_revc``, with results under ``build/checks_revc``. The four-state
+check also runs on the patched RTL copy (``make x-check-revc``, file lists in
+``build/rtl_revc``), since rev C changes the RTL.
+
+==============================  =======================  ==================================================
+target                          rev B's target           inputs
+==============================  =======================  ==================================================
+``flat-timing-revc``            ``flat-timing-revb``     netlists and SPEF in ``build/flow_revc``, compared
+                                                         with ``build/signoff/ulc_top_revc/report.json``
+``port-clocks-revc``            ``port-clocks-revb``     netlists and SPEF in ``build/flow_revc``
+``scan-flush-revc``             ``scan-flush-revb``      ``final.v`` in ``build/flow_revc``
+``x-check-revc``                ``x-check``              patched RTL, with the SRAM clock probe
+``x-check-netlist-revc``        ``x-check-netlist-revb`` ``final.v`` in ``build/flow_revc``, with the probe
+``vt-share-revc``               ``vt-share-revb``        ``final.v`` in ``build/flow_revc``, against 32%
+``ir-split-revc``               ``ir-split-revb``        ``build/signoff/ulc_pol_revc`` and ``ulc_top_revc``
+``revc-arrivals-pol``, ``-top``  none                    SRAM tables of ``eco/revc_timing.tcl`` of rev B's
+                                                         and rev C's final databases
+==============================  =======================  ==================================================
+
+The gates' latches start unknown in the four-state runs, as every register
+does. ``tests/xcheck/sram_probe.sv`` is bound into both SRAM models and
+counts a failure whenever an SRAM's ``clk`` or ``ce_in`` is unknown after the
+harness has released ``rst_n``, so a gate whose latch has not taken a known
+enable by the end of the reset fails the check. Both levels pass on the
+patched RTL and on rev C's netlists. The partition's ``ce_in`` is known from
+the fourth ``clk`` edge and the gated clock from the fifth, both well
+inside the 8-cycle reset. ``make x-check-revc-rejects-bad``, which CI runs,
+gives a copy of the patched RTL an unknown enable at the 64x256 wrapper's
+gate and must fail with the probe's message. It does, from the release of the
+reset.
+
+``make revc-arrivals-pol`` and ``revc-arrivals-top`` (``eco/revc_arrivals.py``)
+compare, per SRAM, the clock arrival late at SS and early at FF, the worst
+setup and hold slack into and out of the SRAM, and the clock-gating setup and
+hold at its gate. They fail on an arrival more than 5 ps from rev B's, on an
+SRAM without a gate, on a negative slack and on a table that is missing or has
+an untimed figure. ``tests/test_revc_arrivals.py``, in CI, holds them to
+small tables of both kinds.
+
+The rev C figures come from the ``make signoff`` run of release 1.1.
+
+=============================================  ==================  ==================
+figure                                         rev B               rev C
+=============================================  ==================  ==================
+flat setup, SS ``func``                        +39.3 ps            +35.8 ps
+hierarchical sign-off setup, SS ``func``       +48.2 ps            +47.2 ps
+flat hold, SS and FF ``func``                  +23.7 ps, +11.0 ps  +23.7 ps, +10.2 ps
+flat setup, SS ``shift``                       +234.1 ps           +234.1 ps
+largest port-register clock difference         17.1 ps             17.1 ps
+chains flushed, partition and top              4 and 20            4 and 20
+IR drop of both levels, VDD and VSS            0.95%, 0.97%        0.67%, 0.66%
+SLVT share, partition and top                  9.9%, 8.9%          9.9%, 8.9%
+unknown outputs after reset, netlists          ``scan_out`` only   ``scan_out`` only
+SRAM clock arrival, largest shift              --                  +5.7 ps (top), -0.9 ps (partition)
+=============================================  ==================  ==================
+
+Every rev C target passes but ``revc-arrivals-top``, on the weight SRAM of
+group 0, which is listed as pending. Flat setup is 3.5 ps below rev B's: the
+gates' clock pins load their feed nets more, so some registers of the
+partition's multipliers on the feeds of the two SRAM branches are clocked up
+to 5.7 ps later. The scan flush needed one change for rev C: Liberty gives the
+clock gates no function, so each gate that a netlist places is simulated with
+the repository's ICG model under its own name.
