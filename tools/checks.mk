@@ -35,9 +35,8 @@ X_ARGS ?=
 x-check:
 	$(PYTHON) scripts/x_check.py --command "$(X_SIMULATE)" --out $(CHECKS_DIR)/x_check $(X_ARGS)
 
-# the patched RTL of rev C, whose SRAM clock gates start with their latches unknown
-.PHONY: x-check-revc
-# and a probe in each SRAM model fails on an unknown SRAM clock or enable once the reset has acted
+# the patched RTL of rev C, whose SRAM clock gates start with their latches unknown, and a probe in each SRAM
+# model that fails on an unknown SRAM clock or enable once the reset has ended
 SRAM_PROBE := tests/xcheck/sram_probe.sv
 .PHONY: x-check-revc x-check-revc-rejects-bad
 x-check-revc: $(REVC_RTL)/ulc_pol.f
@@ -45,7 +44,7 @@ x-check-revc: $(REVC_RTL)/ulc_pol.f
 	    --out $(REVC_CHECKS_DIR)/x_check $(X_ARGS)
 
 # the probe on a copy of that RTL whose SRAM gates take an unknown enable must fail
-X_BAD_DIR := build/checks_revc/x_check_bad
+X_BAD_DIR = $(REVC_CHECKS_DIR)/x_check_bad
 x-check-revc-rejects-bad: $(REVC_RTL)/ulc_pol.f
 	@rm -rf $(X_BAD_DIR) && mkdir -p $(X_BAD_DIR)/rtl
 	@cp -r $(REVC_RTL)/. $(X_BAD_DIR)/rtl/
