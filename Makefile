@@ -14,9 +14,9 @@ include flow/handoff.mk
 .PHONY: help ci signoff model-test cases vt-share vt-share-revb ir-split
 
 help:
-	@echo "make ci            checks that every landing runs (about 20 minutes)"
+	@echo "make ci            checks that every landing runs (about 15 minutes)"
 	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds and the rev C clock-gate ECO,"
-	@echo "                   sign-off of all six configurations, the own checks and the hand-off packages (about 90 minutes)"
+	@echo "                   sign-off of all six configurations, the own checks and the hand-off packages (about 75 minutes)"
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"

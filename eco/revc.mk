@@ -23,7 +23,8 @@ $(REVC_RTL)/ulc_pol.f: $(REVC_RTL).sum
 .PHONY: rtl-revc
 rtl-revc: $(REVC_RTL)/ulc_pol.f
 
-# the patched RTL synthesized as rev A was, for sign-off's equiv and the team's proof
+# the patched RTL synthesized as rev A was, the top with rev A's partition views as there, for sign-off's
+# equiv and the team's proof
 revc_synth_inputs = $(REVC_RTL).sum $(FLOW_DIR)/sdc/$(1).sdc $(FLOW_DIR)/flow.mk tools/synth.tcl tools/tools.mk eco/revc.mk
 
 $(REVC_SYNTH)/%/synth.sum: FORCE $(REVC_RTL)/ulc_pol.f
@@ -54,7 +55,7 @@ define revc_stage
 	@cat $(@D)/reports/$(3)
 endef
 
-# the gates on a copy of rev B's final database, timed on rev B's extraction
+# the gates on a copy of rev B's final database, chosen on the placement's wire estimate
 $(REVC_OUT)/%/gates.sum: FORCE $(REVB_OUT)/%/6_final.odb
 	$(call refresh_sum,$(REVB_OUT)/$*/6_final.odb $(REVB_OUT)/$*/6_final.spef eco/$*_revc.tcl eco/revc_gates.tcl \
 	    eco/revc_timing.tcl eco/revc.mk $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/config/$*.tcl $(FLOW_DIR)/sdc/$*.sdc \
@@ -71,8 +72,7 @@ $(REVC_OUT)/%/5_route.odb: $(REVC_OUT)/%/gates.sum
 	    TIMING_CORNER=$(corner) TIMING_OUT=$(@D)/reports/start $(call revc_env,$*) \
 	    $(call layout,eco/revc_timing.tcl,$(@D)/reports/start/$(corner).log) \
 	    || (rm -f $@; tail -20 $(@D)/reports/start/$(corner).log; exit 1);)
-	$(call revc_stage,eco/$*_revc.tcl,gates.log,eco_gates.txt,ECO_START=$(@D)/gates_start.odb \
-	    ECO_SPEF=$(REVB_OUT)/$*/6_final.spef)
+	$(call revc_stage,eco/$*_revc.tcl,gates.log,eco_gates.txt,ECO_START=$(@D)/gates_start.odb)
 
 # fill, final database, netlist and parasitics, by the flow's own stage
 $(REVC_OUT)/%/finish.sum: FORCE $(REVC_OUT)/%/5_route.odb

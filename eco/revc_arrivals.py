@@ -5,7 +5,8 @@ import math
 import sys
 from pathlib import Path
 
-CORNERS = {'slow': ('SS', 'arrival_late'), 'fast': ('FF', 'arrival_early')}
+CORNERS = {'slow': 'SS', 'fast': 'FF'}
+WIDTH = 34
 NUMBERS = ['arrival_late', 'arrival_early', 'in_setup', 'in_hold', 'out_setup', 'out_hold']
 
 
@@ -41,9 +42,10 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    print(f'{"sram":32} {"corner":6} {"arrival":>8} {"rev C":>8} {"shift":>6}'
+    # arrivals late and early at each corner, the late one first
+    print(f'{"sram":{WIDTH}} {"corner":6} {"arrival":>15} {"rev C":>15} {"shift":>11}'
           f' {"in setup":>9} {"in hold":>8} {"out setup":>10} {"out hold":>9} {"gate setup":>11} {"gate hold":>10}')
-    for corner, (label, arrival) in CORNERS.items():
+    for corner, label in CORNERS.items():
         start = read_table(args.start, corner)
         final = read_table(args.final, corner)
         if set(start) != set(final):
@@ -52,19 +54,24 @@ def main():
         for sram in sorted(start):
             before = start[sram]
             after = final[sram]
-            shift = after[arrival] - before[arrival]
-            print(f'{sram:32} {label:6} {before[arrival]:8.1f} {after[arrival]:8.1f} {shift:+6.1f}'
+            late = after['arrival_late'] - before['arrival_late']
+            early = after['arrival_early'] - before['arrival_early']
+            print(f'{sram:{WIDTH}} {label:6} {before["arrival_late"]:7.1f} {before["arrival_early"]:7.1f}'
+                  f' {after["arrival_late"]:7.1f} {after["arrival_early"]:7.1f} {late:+5.1f} {early:+5.1f}'
                   f' {before["in_setup"]:4.0f}>{after["in_setup"]:<4.0f} {before["in_hold"]:3.0f}>{after["in_hold"]:<4.0f}'
                   f' {before["out_setup"]:4.0f}>{after["out_setup"]:<5.0f} {before["out_hold"]:3.0f}>{after["out_hold"]:<5.0f}'
                   f' {after["gate_setup"]:>11} {after["gate_hold"]:>10}')
-            if abs(shift) > args.max_shift_ps:
-                failures.append(f'{sram} {label}: clock arrival moved {shift:+.1f} ps')
+            for kind, shift in (('late', late), ('early', early)):
+                if abs(shift) > args.max_shift_ps:
+                    failures.append(f'{sram} {label}: {kind} clock arrival moved {shift:+.1f} ps')
             if after['gate'] == '-':
                 failures.append(f'{sram}: no clock gate drives its clock pin')
             for check in ('gate_setup', 'gate_hold'):
                 try:
                     slack = float(after[check])
                 except ValueError:
+                    slack = math.nan
+                if not math.isfinite(slack):
                     failures.append(f'{sram} {label}: {check} was not timed ({after[check]})')
                     continue
                 if slack < 0:

@@ -6,8 +6,8 @@ diff -ru a/rtl/common/ulc_sram_128x64.sv b/rtl/common/ulc_sram_128x64.sv
  );
  
 -  fakeram7_128x64 u_ram (
-+  // the macro takes an edge only with ce high and ignores every edge with ce low, so gating changes nothing
-+  // that it stores or reads; it is on no scan chain, so the test enable stays low
++  // The macro ignores every edge with ce low, so gating changes nothing that it stores or reads. It is on no
++  // scan chain, so the test enable stays low.
 +  logic ram_clk;
 +
 +  ulc_clkgate u_clk_gate (
@@ -30,8 +30,8 @@ diff -ru a/rtl/common/ulc_sram_64x256.sv b/rtl/common/ulc_sram_64x256.sv
  );
  
 -  fakeram7_64x256 u_ram (
-+  // the macro takes an edge only with ce high and ignores every edge with ce low, so gating changes nothing
-+  // that it stores or reads; it is on no scan chain, so the test enable stays low
++  // The macro ignores every edge with ce low, so gating changes nothing that it stores or reads. It is on no
++  // scan chain, so the test enable stays low.
 +  logic ram_clk;
 +
 +  ulc_clkgate u_clk_gate (

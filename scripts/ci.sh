@@ -20,6 +20,7 @@ step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,be
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 step rtl-revc make rtl-revc
 step signoff-pol-revc-function signoff run signoff/ulc_pol_revc.toml --only lock,design,bench --out build/signoff/ci_pol_revc
+step signoff-top-revc-function signoff run signoff/ulc_top_revc.toml --only lock,design,bench --out build/signoff/ci_top_revc
 step place-pol make place-pol NUM_THREADS="$threads"
 step equiv-pol make equiv-pol NUM_THREADS="$threads"
 step floorplan-pol make check-floorplan-pol

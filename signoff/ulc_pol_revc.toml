@@ -27,7 +27,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low and functional mode holds scan_en low"
 
-# front end, north edge: the top's 40% and 45% plus the top's port buffer and wire (doc/constraints.rst)
+# front end, north edge: the top's 40% and 45% plus the top's port buffer and wire (constraints document)
 [[timing.port]]
 name = ["fe_*"]
 modes = ["func"]

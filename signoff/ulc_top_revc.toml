@@ -70,7 +70,8 @@ from = ["u_ring.stat_hold"]
 to = ["u_ring.stat_ring"]
 reason = "status word held in the core domain while the request is high; the ring loads it on the synchronized request"
 
-# the ECO changes only the six SRAM clock branches: each buffer gives way to a clock gate and its tie cell
+# the ECO changes only the six SRAM clock branches: each buffer gives way to a clock gate and its tie cell, and
+# group 1's two enables get a buffer for their gates, which the logic check allows
 [frozen]
 start = "build/flow_revb/ulc_top/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

@@ -21,12 +21,17 @@ class RevcArrivalsTest(unittest.TestCase):
     def test_moved_clock_fails(self):
         result = run('moved')
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
-        self.assertIn('u_a.u_ram SS: clock arrival moved +5.5 ps', result.stdout)
+        self.assertIn('u_a.u_ram SS: late clock arrival moved +5.5 ps', result.stdout)
 
     def test_ungated_sram_fails(self):
         result = run('ungated')
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn('no clock gate drives its clock pin', result.stdout)
+
+    def test_untimed_gate_fails(self):
+        result = run('untimed_gate')
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn('gate_setup was not timed (INF)', result.stdout)
 
     def test_untimed_figure_fails(self):
         result = run('torn')

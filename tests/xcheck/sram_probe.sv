@@ -1,5 +1,4 @@
-// bound into each SRAM model: once the first core reset has ended, the SRAM's clock and enable are never
-// unknown, so a clock gate's latch, unknown at power-up, has taken a known enable while the reset held it low
+// a clock gate's latch starts unknown and must have taken a known enable before the core reset ends
 module sram_probe (
   input logic clk,
   input logic ce_in
