@@ -76,10 +76,10 @@ are in the specification, section Rev C: SRAM clock gating.
 ===  ========  ===================================================  ==============================================  ============================================
 #    severity  failing case                                         fix                                             covered by
 ===  ========  ===================================================  ==============================================  ============================================
-C1   serious   A gate added in front of an SRAM's branch buffer     The gate replaces the buffer that drives the    ``make revc-pol``, ``make revc-top`` (SRAM
+C1   serious   A gate added in front of an SRAM's branch buffer     The gate replaces the buffer that drives the    ``make revc-arrivals-pol``, ``-top`` (SRAM
                delays its clock by one gate delay. A whole 256-bit  clock pin alone, with the drive and threshold   clock arrivals and paths before and after,
-               bus loses it at once, in hold at FF or in setup at   that bring its arrival nearest to rev B's. The  eco/revc_arrivals.py, fails above 5 ps)
-               SS, and repair needs about a cell per bit, beyond    arrival stays within 5 ps of rev B's at SS and
+               bus loses it at once, in hold at FF or in setup at   that bring its arrival nearest to rev B's. The  fails above 5 ps). The top's group 0
+               SS, and repair needs about a cell per bit, beyond    arrival stays within 5 ps of rev B's at SS and  weight SRAM misses it, listed as pending
                1% of the cells.                                     FF.
 C2   minor     The net at an SRAM's ``ce_in`` lies behind the hold  The enable comes from the output of the         the arrival tables of C1 (gating setup and
                cells of rev A and rev B, so an enable taken there   chip-enable logic, found by walking back        hold at each gate), sign-off ``slack``
@@ -93,9 +93,9 @@ C4   minor     Rev C's netlist has a gate that rev B's lacks, so    Each rev C n
                rev B's rounds were.                                                                                 ``equiv``, ``rtl``, ``frozen``
 C5   minor     Rev B was allowed the SLVT room between 28% and      Rev C is held to the same cap of 32% per        ``make vt-share-revc``
                32%, so a repair in rev C could cross the cap.       level.
-C6   minor     A mutant that holds a gate's enable high changes no  None in rev C. A survivor is listed with its    sign-off ``mutants`` on the patched RTL,
-               port, and the benches stay as released.              reading.                                        listed in signoff/pending where a survivor
-                                                                                                                    remains
+C6   minor     A mutant that holds a gate's enable high changes no  None in rev C. A survivor is listed with its    not tested: the one such mutant drawn, the
+               port, and the benches stay as released.              reading.                                        frozen SRAM's enable stuck high, was set
+                                                                                                                    aside by sign-off ``mutants``
 C7   minor     ``ulc_sram_128x64`` was named in no table of the     Named among the wrappers in the table of the    the specification's unit table
                specification.                                       top's units.
 ===  ========  ===================================================  ==============================================  ============================================

@@ -311,7 +311,7 @@ their netlist and the equivalence proof its hints.
 
 ``make revc-pol`` and ``revc-top`` run ``eco/ulc_pol_revc.tcl`` and
 ``ulc_top_revc.tcl``, each a few settings and ``eco/revc_gates.tcl``, on a copy
-of rev B's final database, then the flow's final stage, GDS and views; the top
+of rev B's final database, then the flow's final stage, GDS and views. The top
 is timed with the rev C partition's views. The script and its rules are
 described in the specification, section Rev C: SRAM clock gating. It stops on
 an SRAM clock pin that is not the one sink of a buffer, on a count over its

@@ -265,9 +265,10 @@ In rev C each SRAM's clock passes its gate, whose clock pin loads the tree
 net that fed the replaced buffer a little more. The registers on those feed
 nets see their clock up to 5.7 ps later at SS in the partition and up to
 14 ps off the mean at the top's port registers of ``u_group0.u_comb``, within
-sign-off's 48.5 ps. The SRAM clock arrivals against rev B are given in the run
-record "Rev C and release 1.1". Thirteen are within 3.6 ps, and the weight SRAM of group
-0 at the top arrives 5.7 ps late at SS, over the specification's 5 ps.
+the specification's 5% of the period (48.5 ps). The SRAM clock arrivals
+against rev B are given in the run record "Rev C and release 1.1". Thirteen
+are within 4.0 ps. The late clock of the weight SRAM of group 0 at the top
+moves 5.7 ps at SS and 6.7 ps at FF, over the specification's 5 ps.
 
 Port budgets
 ~~~~~~~~~~~~

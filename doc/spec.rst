@@ -565,9 +565,9 @@ estimate gets a buffer beside its driver for the gates' pins, which the two
 enables of group 1 at the top take, since their logic lies up to 140 um from
 the gates.
 
-Thirteen SRAM clocks arrive within 3.6 ps of rev B's at SS and FF. The clock of
-``u_group0.u_comb.u_weight_ram`` arrives 5.7 ps late at SS (+3.0 ps at FF),
-over the 5 ps. Its gate and that of ``u_group0.u_corr.u_ac_ram`` hang on one
+Thirteen SRAM clocks arrive within 4.0 ps of rev B's, late and early at SS
+and FF. The late clock of ``u_group0.u_comb.u_weight_ram`` moves 5.7 ps at SS
+and 6.7 ps at FF, over the 5 ps, and its early clock 0.8 and 3.0 ps. Its gate and that of ``u_group0.u_corr.u_ac_ram`` hang on one
 feed net driven by a ``BUFx4f_ASAP7_75t_L``, which their larger clock pins slow
 by 9.8 ps, and no faster gate exists. No path into or out of that SRAM loses
 more than 6 ps of slack against rev B.

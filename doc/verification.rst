@@ -821,20 +821,20 @@ Rev C's layouts are checked by the same scripts on the folders of
 check also runs on the patched RTL copy (``make x-check-revc``, file lists in
 ``build/rtl_revc``), since rev C changes the RTL.
 
-==============================  =======================  ==================================================
-target                          rev B's target           inputs
-==============================  =======================  ==================================================
-``flat-timing-revc``            ``flat-timing-revb``     netlists and SPEF in ``build/flow_revc``, compared
-                                                         with ``build/signoff/ulc_top_revc/report.json``
-``port-clocks-revc``            ``port-clocks-revb``     netlists and SPEF in ``build/flow_revc``
-``scan-flush-revc``             ``scan-flush-revb``      ``final.v`` in ``build/flow_revc``
-``x-check-revc``                ``x-check``              patched RTL, with the SRAM clock probe
-``x-check-netlist-revc``        ``x-check-netlist-revb`` ``final.v`` in ``build/flow_revc``, with the probe
-``vt-share-revc``               ``vt-share-revb``        ``final.v`` in ``build/flow_revc``, against 32%
-``ir-split-revc``               ``ir-split-revb``        ``build/signoff/ulc_pol_revc`` and ``ulc_top_revc``
-``revc-arrivals-pol``, ``-top``  none                    SRAM tables of ``eco/revc_timing.tcl`` of rev B's
-                                                         and rev C's final databases
-==============================  =======================  ==================================================
+==================================  ==========================  ====================================================
+target                              rev B's target              inputs
+==================================  ==========================  ====================================================
+``flat-timing-revc``                ``flat-timing-revb``        netlists and SPEF in ``build/flow_revc``, compared
+                                                                with ``build/signoff/ulc_top_revc/report.json``
+``port-clocks-revc``                ``port-clocks-revb``        netlists and SPEF in ``build/flow_revc``
+``scan-flush-revc``                 ``scan-flush-revb``         ``final.v`` in ``build/flow_revc``
+``x-check-revc``                    ``x-check``                 patched RTL, with the SRAM clock probe
+``x-check-netlist-revc``            ``x-check-netlist-revb``    ``final.v`` in ``build/flow_revc``, with the probe
+``vt-share-revc``                   ``vt-share-revb``           ``final.v`` in ``build/flow_revc``, against 32%
+``ir-split-revc``                   ``ir-split-revb``           ``build/signoff/ulc_pol_revc`` and ``ulc_top_revc``
+``revc-arrivals-pol``, ``-top``     none                        SRAM tables of ``eco/revc_timing.tcl`` of rev B's
+                                                                and rev C's final databases
+==================================  ==========================  ====================================================
 
 The gates' latches start unknown in the four-state runs, as every register
 does. ``tests/xcheck/sram_probe.sv`` is bound into both SRAM models and
@@ -849,7 +849,7 @@ gate and must fail with the probe's message. It does, from the release of the
 reset.
 
 ``make revc-arrivals-pol`` and ``revc-arrivals-top`` (``eco/revc_arrivals.py``)
-compare, per SRAM, the clock arrival late at SS and early at FF, the worst
+compare, per SRAM, the clock arrival late and early at SS and FF, the worst
 setup and hold slack into and out of the SRAM, and the clock-gating setup and
 hold at its gate. They fail on an arrival more than 5 ps from rev B's, on an
 SRAM without a gate, on a negative slack and on a table that is missing or has
@@ -870,7 +870,7 @@ chains flushed, partition and top              4 and 20            4 and 20
 IR drop of both levels, VDD and VSS            0.95%, 0.97%        0.67%, 0.66%
 SLVT share, partition and top                  9.9%, 8.9%          9.9%, 8.9%
 unknown outputs after reset, netlists          ``scan_out`` only   ``scan_out`` only
-SRAM clock arrival, largest shift              --                  +5.7 ps (top), -0.9 ps (partition)
+SRAM clock arrival, largest shift              --                  +6.7 ps (top), -2.3 ps (partition)
 =============================================  ==================  ==================
 
 Every rev C target passes but ``revc-arrivals-top``, on the weight SRAM of

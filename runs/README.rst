@@ -34,4 +34,12 @@ run    level and flow            stage         WNS             TNS    hold   ove
 15     top, release 1.0          sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels
 15     pol rev B, release 1.0    sign-off      +44.3 (969.69)  0      +10.4  0         0     25,229  OPEN: mutants
 15     top rev B, release 1.0    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
+16     pol rev C, ECO            sign-off      +43.2 (969.69)  0      +9.2   --        0     25,231  OPEN: mutants, record
+16     top rev C, ECO            sign-off      +47.3 (969.69)  0      +10.3  --        0     39,842  electrical, then enable buffers
+16     pol, release 1.1          sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants
+16     top, release 1.1          sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels
+16     pol rev B, release 1.1    sign-off      +44.3 (969.69)  0      +10.4  0         0     25,229  OPEN: mutants
+16     top rev B, release 1.1    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
+16     pol rev C, release 1.1    sign-off      +43.2 (969.69)  0      +9.2   0         0     25,231  OPEN: mutants
+16     top rev C, release 1.1    sign-off      +47.2 (969.69)  0      +10.3  0         0     39,842  OPEN: levels; SRAM +5.7 ps
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================
