@@ -306,8 +306,9 @@ Rev C's change is RTL, so it comes as a patch
 (``eco/revc_sram_clock_gate.patch``) that ``make rtl-revc`` applies to a copy of
 the frozen RTL in ``build/rtl_revc``. A hunk that no longer applies stops the
 build. The copy is synthesized with the same script and settings as rev A
-(``build/synth_revc``), which gives sign-off's ``equiv`` and the size check
-their netlist and the equivalence proof its hints.
+(``build/synth_revc``), the top with rev A's partition views as rev A's
+synthesis read them, which gives sign-off's ``equiv`` and the size check their
+netlist and the equivalence proof its hints.
 
 ``make revc-pol`` and ``revc-top`` run ``eco/ulc_pol_revc.tcl`` and
 ``ulc_top_revc.tcl``, each a few settings and ``eco/revc_gates.tcl``, on a copy
