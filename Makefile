@@ -8,7 +8,9 @@ include tools/sim.mk
 -include flow/backend.mk
 include eco/eco.mk
 include eco/revc.mk
+include eco/revd.mk
 include tools/checks.mk
+include eco/revd_checks.mk
 include flow/handoff.mk
 
 .PHONY: help ci signoff model-test cases vt-share vt-share-revb ir-split
@@ -67,6 +69,21 @@ ir-split-revc:
 	@mkdir -p $(REVC_CHECKS_DIR)
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revc --top build/signoff/ulc_top_revc --max-pct 3.0 \
 	    > $(REVC_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVC_CHECKS_DIR)/ir_split.txt; exit $$status
+
+# rev D: SLVT share, scan chains with the spare flops left out by name, and IR split, as for rev C
+.PHONY: vt-share-revd scan-flush-revd ir-split-revd
+vt-share-revd: $(REVD_POL)/6_final.odb $(REVD_TOP)/6_final.odb
+	$(PYTHON) scripts/vt_share.py --max-pct 32 --macro 'fakeram7_\w+' --macro ulc_pol \
+	    ulc_pol=$(REVD_POL)/final.v ulc_top=$(REVD_TOP)/final.v
+
+scan-flush-revd:
+	$(PYTHON) scripts/scan_flush.py --jobs $(CHECK_THREADS) --pol $(REVD_POL)/final.v --top $(REVD_TOP)/final.v \
+	    --leave-out 'spare_*' --leave-out-reason "$(SPARE_REASON)" --out $(REVD_CHECKS_DIR)/scan_flush
+
+ir-split-revd:
+	@mkdir -p $(REVD_CHECKS_DIR)
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revd --top build/signoff/ulc_top_revd --max-pct 3.0 \
+	    > $(REVD_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVD_CHECKS_DIR)/ir_split.txt; exit $$status
 
 # static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
 ir-split:

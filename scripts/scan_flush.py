@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import json
 import os
@@ -70,7 +71,7 @@ class Netlist:
         return found
 
 
-def trace(netlist, count, blocks=None):
+def trace(netlist, count, blocks=None, on_chains=None):
     chains = []
     for chain in range(count):
         net = f"scan_in[{chain}]"
@@ -86,6 +87,8 @@ def trace(netlist, count, blocks=None):
                 end = int(what[len("scan_out["):-1])
                 break
             if kind == "flop":
+                if on_chains is not None:
+                    on_chains.add(what)
                 length += 1
                 inversions += 1
                 net = netlist.cells[what][1]["QN"]
@@ -217,7 +220,11 @@ def main():
     parser.add_argument("--levels", default="pol,top")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--leave-out", action="append", default=[], help="names of scan flops that no chain takes")
+    parser.add_argument("--leave-out-reason", default="")
     args = parser.parse_args()
+    if args.leave_out and not args.leave_out_reason:
+        parser.error("--leave-out needs --leave-out-reason")
 
     for path in (args.pol, args.top):
         if not path.is_file():
@@ -228,13 +235,32 @@ def main():
 
     # chains from the netlists
     pol = Netlist(args.pol, "ulc_pol")
-    pol_chains = trace(pol, 4)
+    pol_flops = set()
+    pol_chains = trace(pol, 4, on_chains=pol_flops)
     levels = {"pol": (pol_chains, [args.pol])}
+    counted = {"pol": (pol, pol_flops)}
     if "top" in args.levels:
         top = Netlist(args.top, "ulc_top")
-        levels["top"] = (trace(top, 20, pol_chains), [args.pol, args.top])
+        top_flops = set()
+        levels["top"] = (trace(top, 20, pol_chains, on_chains=top_flops), [args.pol, args.top])
+        counted["top"] = (top, top_flops)
 
+    # every scan flop of a level is on a chain, unless its name is left out with a reason
     failed = False
+    for level, (netlist, on_chains) in counted.items():
+        flops = {name for name, (cell, pins) in netlist.cells.items() if cell.startswith("SDFH")}
+        left_out = {name for name in flops - on_chains if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leave_out)}
+        off_chains = sorted(flops - on_chains - left_out)
+        print(f"ulc_{level}: {len(flops)} scan flops, {len(on_chains)} on chains, {len(left_out)} left out by name")
+        if args.leave_out:
+            if not left_out:
+                print(f"  no flop off the chains matches {' '.join(args.leave_out)}")
+                failed = True
+            else:
+                print(f"  left out: {' '.join(args.leave_out)}, because {args.leave_out_reason}")
+        if off_chains:
+            print(f"  {len(off_chains)} scan flops on no chain, such as {off_chains[:5]}")
+            failed = True
     summary = {}
     for level in args.levels.split(","):
         chains, netlists = levels[level]

@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from netlist_leave_out import leave_out
+
 ROOT = Path(__file__).resolve().parent.parent
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 VT_SUFFIXES = ("R", "L", "SL")
@@ -46,6 +48,17 @@ def netlist_filelist(args, level, cells):
     missing = [path for path in netlists if not path.is_file()]
     if missing:
         raise FileNotFoundError(", ".join(str(path) for path in missing))
+    if args.leave_out:
+        copies = []
+        for path in netlists:
+            text, instances, wires = leave_out(path.read_text(), args.leave_out)
+            if not instances:
+                raise LookupError(f"no instance of {path} matches {' '.join(args.leave_out)}")
+            copy = args.out / f"{level}_{path.parent.name}.v"
+            copy.write_text(text)
+            print(f"ulc_{level}: {len(instances)} instances of {path} left out by name, because {args.leave_out_reason}")
+            copies.append(copy)
+        netlists = copies
     sources = [cells, *sorted(args.models.glob("*.sv")), *netlists]
     filelist = args.out / f"{level}.f"
     filelist.write_text("".join(f"{path.resolve()}\n" for path in sources))
@@ -103,7 +116,11 @@ def main():
                         help="file read after the harness, such as the SRAM clock probe")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/x_check")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--leave-out", action="append", default=[], help="instance names left out of the netlists")
+    parser.add_argument("--leave-out-reason", default="")
     args = parser.parse_args()
+    if args.leave_out and not (args.netlist and args.leave_out_reason):
+        parser.error("--leave-out needs --netlist and --leave-out-reason")
 
     args.out.mkdir(parents=True, exist_ok=True)
     harness = ROOT / "tests/xcheck/x_harness.sv"
@@ -125,6 +142,10 @@ def main():
                 filelist, netlists = netlist_filelist(args, level, cells)
             except FileNotFoundError as error:
                 print(f"ulc_{level}: FAIL, missing {error}")
+                failed = True
+                continue
+            except LookupError as error:
+                print(f"ulc_{level}: FAIL, {error}")
                 failed = True
                 continue
         else:
