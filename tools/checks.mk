@@ -1,9 +1,10 @@
-# the project's own checks beyond sign-off, with outputs under build/checks and rev B's and rev C's under
-# build/checks_revb and build/checks_revc
+# the project's own checks beyond sign-off, with outputs under build/checks and rev B's, rev C's and rev D's under
+# build/checks_revb, build/checks_revc and build/checks_revd
 
 CHECKS_DIR ?= build/checks
 REVB_CHECKS_DIR ?= build/checks_revb
 REVC_CHECKS_DIR ?= build/checks_revc
+REVD_CHECKS_DIR ?= build/checks_revd
 CHECK_THREADS ?= 2
 PYTHON ?= python3
 
@@ -26,6 +27,12 @@ flat-timing-revb:
 flat-timing-revc:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVC_TOP) \
 	    --pol-dir $(REVC_POL) --report build/signoff/ulc_top_revc/report.json --out $(REVC_CHECKS_DIR)/flat_timing
+
+# rev D's layouts, the partitions with their spare cells, at rev B's func period
+.PHONY: flat-timing-revd
+flat-timing-revd:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVD_TOP) \
+	    --pol-dir $(REVD_POL) --report build/signoff/ulc_top_revd/report.json --out $(REVD_CHECKS_DIR)/flat_timing
 
 # four-state run of each level's RTL from an all-X start through both resets at their minimum
 X_SIMULATE ?= poppy sim -f {filelist} {harness} --timescale 1ns/1ps --top x_harness -G TOP={top} --seed 1
@@ -77,6 +84,13 @@ x-check-netlist-revc:
 	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
 	    --pol-dir $(REVC_POL) --top-dir $(REVC_TOP) --probe $(SRAM_PROBE) --out $(REVC_CHECKS_DIR)/x_check_netlist
 
+# rev D's netlists without the spare cells, which no port sees
+.PHONY: x-check-netlist-revd
+x-check-netlist-revd:
+	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
+	    --pol-dir $(REVD_POL) --top-dir $(REVD_TOP) --probe $(SRAM_PROBE) --leave-out 'spare_*' \
+	    --leave-out-reason "$(SPARE_REASON)" --out $(REVD_CHECKS_DIR)/x_check_netlist
+
 # a small partition netlist passes, and a copy of it with one flop's reset cut fails
 x-check-rejects-bad:
 	X_NETLIST_SIMULATE="$(X_NETLIST_SIMULATE)" $(PYTHON) tests/test_x_check_netlist.py
@@ -104,6 +118,11 @@ port-clocks-revb:
 port-clocks-revc:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVC_TOP) \
 	    --pol-dir $(REVC_POL) --out $(REVC_CHECKS_DIR)/port_clocks
+
+.PHONY: port-clocks-revd
+port-clocks-revd:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVD_TOP) \
+	    --pol-dir $(REVD_POL) --out $(REVD_CHECKS_DIR)/port_clocks
 
 # the netlist proof on two small netlists: a swap and a buffer must pass, an AND made an OR must end unequal
 EQUIV_CASES := tests/cases/equiv_netlists
