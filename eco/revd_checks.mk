@@ -63,3 +63,14 @@ decap-count-rejects-bad: $(REVD_POL)/6_final.odb
 	    echo "the database without decaps passed"; exit 1; fi
 	@grep -q "^DECAP COUNT FAIL" $(REVD_CHECKS_DIR)/decaps_bad/run.log || (cat $(REVD_CHECKS_DIR)/decaps_bad/run.log; exit 1)
 	@echo "the database without decaps was refused"
+
+# rev D's netlists with no flop left out must fail the count of flops on chains
+.PHONY: scan-flush-revd-rejects-bad
+scan-flush-revd-rejects-bad: $(REVD_POL)/6_final.odb $(REVD_TOP)/6_final.odb
+	@mkdir -p $(REVD_CHECKS_DIR)/scan_flush_bad
+	@if $(PYTHON) scripts/scan_flush.py --pol $(REVD_POL)/final.v --top $(REVD_TOP)/final.v \
+	    --out $(REVD_CHECKS_DIR)/scan_flush_bad > $(REVD_CHECKS_DIR)/scan_flush_bad/run.log 2>&1; then \
+	    echo "the spare flops off the chains passed"; exit 1; fi
+	@grep -q "scan flops on no chain" $(REVD_CHECKS_DIR)/scan_flush_bad/run.log || (cat $(REVD_CHECKS_DIR)/scan_flush_bad/run.log; exit 1)
+	@grep -h "on no chain" $(REVD_CHECKS_DIR)/scan_flush_bad/run.log
+	@echo "the spare flops off the chains were refused"

@@ -12,12 +12,13 @@ handoff_inputs = $(addprefix $(2)/,final.gds final.def final.v views/$(1).lef $(
     $(3)/report.json $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef \
     $(foreach mode,func shift,$(3)/timing/$(mode)/$(corner)/setup.rpt $(3)/timing/$(mode)/$(corner)/hold.rpt))
 
-# one package a revision and level, rebuilt when the content of an input changes; the flow and sign-off are not rerun
+# one package a revision and level (an extra file may take a name of its own, SOURCE=NAME), rebuilt when the content of an input changes; the flow and sign-off are not rerun
 # $(call handoff_rules,revision,level,flow folder,sign-off configuration,views of the blocks inside,extra files)
 define handoff_rules
 $(HANDOFF_OUT)/work/$(1)/$(2).sum: FORCE
 	$$(call refresh_sum,$(call handoff_inputs,$(2),$(3),$(SIGNOFF_OUT)/$(4)) $(HANDOFF_CONFIGS)/$(4).toml \
-	    $(FLOW_DIR)/sdc/$(2).sdc $(5) $(6) $(HANDOFF_SCRIPTS) $(HANDOFF_PIN_TABLE))
+	    $(FLOW_DIR)/sdc/$(2).sdc $(5) $(foreach file,$(6),$(firstword $(subst =, ,$(file)))) $(HANDOFF_SCRIPTS) \
+	    $(HANDOFF_PIN_TABLE))
 
 $(HANDOFF_OUT)/$(1)/$(2)/README.txt: $(HANDOFF_OUT)/work/$(1)/$(2).sum
 	@echo hand-off $(1) of $(2)
@@ -45,11 +46,18 @@ REVC_ECO_FILES = eco/revc_sram_clock_gate.patch eco/revc_gates.tcl eco/revc_timi
 $(eval $(call handoff_rules,revc,ulc_pol,$(REVC_POL),ulc_pol_revc,,eco/ulc_pol_revc.tcl $(REVC_ECO_FILES)))
 $(eval $(call handoff_rules,revc,ulc_top,$(REVC_TOP),ulc_top_revc,$(REVC_POL_VIEW_FILES),eco/ulc_top_revc.tcl $(REVC_ECO_FILES)))
 
-.PHONY: handoff-reva handoff-revb handoff-revc handoff
+# rev D from the spare-cell stage, with each level's spare-cell table and the stage's scripts in the package
+REVD_POL_VIEW_FILES = $(addprefix $(REVD_POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_typical.lib ulc_pol_fast.lib)
+REVD_ECO_FILES = eco/revd_spares.tcl eco/revd_wires.tcl eco/revd_timing.tcl eco/revd_arrivals.py eco/revd.mk
+$(eval $(call handoff_rules,revd,ulc_pol,$(REVD_POL),ulc_pol_revd,,$(REVD_POL)/reports/spare_cells.tsv=spare_cells.tsv eco/ulc_pol_revd.tcl $(REVD_ECO_FILES)))
+$(eval $(call handoff_rules,revd,ulc_top,$(REVD_TOP),ulc_top_revd,$(REVD_POL_VIEW_FILES),$(REVD_TOP)/reports/spare_cells.tsv=spare_cells.tsv eco/ulc_top_revd.tcl $(REVD_ECO_FILES)))
+
+.PHONY: handoff-reva handoff-revb handoff-revc handoff-revd handoff
 handoff-reva: $(HANDOFF_OUT)/reva/ulc_pol/README.txt $(HANDOFF_OUT)/reva/ulc_top/README.txt
 handoff-revb: $(HANDOFF_OUT)/revb/ulc_pol/README.txt $(HANDOFF_OUT)/revb/ulc_top/README.txt
 handoff-revc: $(HANDOFF_OUT)/revc/ulc_pol/README.txt $(HANDOFF_OUT)/revc/ulc_top/README.txt
-handoff: handoff-reva handoff-revb handoff-revc
+handoff-revd: $(HANDOFF_OUT)/revd/ulc_pol/README.txt $(HANDOFF_OUT)/revd/ulc_top/README.txt
+handoff: handoff-reva handoff-revb handoff-revc handoff-revd
 
 # the builder on bad inputs, against the results of make signoff
 .PHONY: handoff-rejects-bad

@@ -16,6 +16,11 @@ step equiv-netlists-rejects-bad make equiv-netlists-rejects-bad NUM_THREADS="$th
 step x-check-rejects-bad make x-check-rejects-bad
 step revc-arrivals-rejects-bad python3 tests/test_revc_arrivals.py
 step x-check-revc-rejects-bad make x-check-revc-rejects-bad
+step spare-lattice-rejects-bad python3 tests/test_spare_lattice.py
+step decap-count-rejects-bad python3 tests/test_decap_count.py
+step revd-arrivals-rejects-bad python3 tests/test_revd_arrivals.py
+step revd-pol-configuration-valid signoff validate signoff/ulc_pol_revd.toml
+step revd-top-configuration-valid signoff validate signoff/ulc_top_revd.toml
 step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pol
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 step rtl-revc make rtl-revc

@@ -231,7 +231,6 @@ def main():
             print(f"scan flush: missing {path}")
             return 1
     args.out.mkdir(parents=True, exist_ok=True)
-    liberty_cells(args, args.out)
 
     # chains from the netlists
     pol = Netlist(args.pol, "ulc_pol")
@@ -261,6 +260,11 @@ def main():
         if off_chains:
             print(f"  {len(off_chains)} scan flops on no chain, such as {off_chains[:5]}")
             failed = True
+    if failed:
+        print("SCAN FLUSH FAIL")
+        return 1
+
+    liberty_cells(args, args.out)
     summary = {}
     for level in args.levels.split(","):
         chains, netlists = levels[level]

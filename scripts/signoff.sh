@@ -69,7 +69,33 @@ step x-check-netlist-revc make x-check-netlist-revc
 step vt-share-revc make vt-share-revc
 step ir-split-revc make ir-split-revc
 
-# hand-off packages of the three revisions, and the builder on bad inputs
+# rev D: spare clusters and decap fill on rev C's routed databases, partition first, each proved against rev C's
+# netlist and the patched RTL and signed off at 0.96969 ns
+step revd-pol make revd-pol NUM_THREADS="$threads"
+step revd-arrivals-pol make revd-arrivals-pol
+step equiv-revd-pol make equiv-revd-pol NUM_THREADS="$threads"
+step signoff-pol-revd signoff_level signoff/ulc_pol_revd.toml
+step revd-top make revd-top NUM_THREADS="$threads"
+step revd-arrivals-top make revd-arrivals-top
+step equiv-revd-top make equiv-revd-top NUM_THREADS="$threads"
+step signoff-top-revd signoff_level signoff/ulc_top_revd.toml
+
+# the own checks on rev D, with the lattice, the decap count and their bad cases
+step flat-timing-revd make flat-timing-revd
+step port-clocks-revd make port-clocks-revd
+step scan-flush-revd make scan-flush-revd
+step scan-flush-revd-rejects-bad make scan-flush-revd-rejects-bad
+step x-check-netlist-revd make x-check-netlist-revd
+step vt-share-revd make vt-share-revd
+step ir-split-revd make ir-split-revd
+step spare-lattice-pol make spare-lattice-pol
+step spare-lattice-top make spare-lattice-top
+step spare-lattice-rejects-bad make spare-lattice-rejects-bad
+step decap-count-pol make decap-count-pol
+step decap-count-top make decap-count-top
+step decap-count-rejects-bad make decap-count-rejects-bad
+
+# hand-off packages of the four revisions, and the builder on bad inputs
 step handoff make handoff NUM_THREADS="$threads"
 step handoff-rejects-bad make handoff-rejects-bad
 
