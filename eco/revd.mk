@@ -86,3 +86,12 @@ $(foreach level,ulc_pol ulc_top,$(eval $(call revd_view_rules,$(level))))
 .PHONY: revd-pol revd-top
 revd-pol: $(REVD_POL)/final.gds $(REVD_POL)/views/ulc_pol.lef
 revd-top: $(REVD_TOP)/final.gds $(REVD_TOP)/views/ulc_top.lef
+
+# pictures of the layout with the spare clusters in black
+$(REVD_OUT)/%/layout.png: $(REVD_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.py
+	@echo picture of rev D $*
+	$(call picture,$*,whole,picture.log)
+
+$(REVD_TOP)/layout_band.png: $(REVD_TOP)/6_final.odb $(FLOW_DIR)/scripts/picture.py
+	@echo picture of the band of rev D ulc_top
+	$(call picture,ulc_top,band,picture_band.log)

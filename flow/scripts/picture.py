@@ -182,8 +182,16 @@ rules = [(re.compile(f"({pattern})[./]"), index) for index, (_, _, pattern, _) i
 owner = {}
 unit_of = {}
 unknown = Counter()
+
+# spare cells, where a layout has them, are a unit of their own in black
+spares = [name for name in instances if name.startswith("spare_")]
+if spares:
+    units = units + [("spare cells", "spare_*", "spare_", "#000000")]
+    unit_of["spares"] = len(units) - 1
+    for name in spares:
+        owner[name] = "spares"
 for name in instances:
-    if "." not in name and "/" not in name:
+    if "." not in name and "/" not in name or name in owner:
         continue
     for rule, index in rules:
         match = rule.match(name)
