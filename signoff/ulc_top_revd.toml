@@ -89,10 +89,10 @@ figure = "rev_c_cells_changed"
 value = "cells_removed + cells_resized + cells_moved"
 max = 0
 
-# TBD clusters of twelve spares and a tie cell
+# 38 clusters of twelve spares and a tie cell
 [[goal]]
 figure = "cells_added"
-min = TBD
+min = 494
 
 # the workload's power at TT with the four partitions, as rev C's goal
 [[goal]]
