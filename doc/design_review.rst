@@ -99,3 +99,40 @@ C6   minor     A mutant that holds a gate's enable high changes no  None in rev 
 C7   minor     ``ulc_sram_128x64`` was named in no table of the     Named among the wrappers in the table of the    the specification's unit table
                specification.                                       top's units.
 ===  ========  ===================================================  ==============================================  ============================================
+
+Rev D review
+------------
+
+One reviewer who had no part in the change read the requirements and the
+section Rev D: spare cells and decap fill of the plan before any work on it.
+The fixes are in the specification, section Rev D: spare cells and decap fill.
+
+===  ========  ===================================================  ==============================================  ============================================
+#    severity  failing case                                         fix                                             covered by
+===  ========  ===================================================  ==============================================  ============================================
+D1   serious   The netlist writer leaves out fillers and taps by    Every netlist that the stage writes leaves out  ``make scan-flush-revd``,
+               name only, so decaps land in the netlists, and the   each master without a signal pin, and the own   ``x-check-netlist-revd``,
+               scan, four-state and hand-off harnesses, built from  counts read those netlists.                     ``equiv-revd-pol``, ``-top``,
+               Liberty, stop on them.                                                                               ``vt-share-revd``, ``handoff-revd``
+D2   serious   A 25 um repair wire costs more than its RC: 4.3 fF,  The specification states the cost (11 ps on     the specification's derivation, from the
+               11 ps on an x2 driver and 22 ps on an x1 at SS.      x2, 22 ps on x1, about 40 ps of slack for a     final extraction and the kit's Liberty
+                                                                    fix at the worst distance); spares are x2.
+D3   serious   A 25 um radius is no lattice: a minimal cover fails  A 25 um square lattice centred on the region,   ``make spare-lattice-pol``, ``-top``, and
+               a 1% goal, and a plain 5 x 5 grid puts points in     points in an SRAM moved to its end; the goal    ``spare-lattice-rejects-bad`` (a corner
+               the SRAMs and leaves far sites.                      on added cells is the lattice's count.          cluster removed fails)
+D4   serious   ASAP7's decaps are spacers, so a later stage that    The stage removes fillers by master name, and   ``make decap-count-pol``, ``-top``
+               removes fillers the stock way deletes them all       an own check compares a database's decap count  (final database against the stage's
+               unseen.                                              with rev D's.                                   count), ``decap-count-rejects-bad``
+D5   minor     The port-buffer rows lie over 100 um from the band,  The rule covers the partition's core and the    ``make spare-lattice-top`` (region band)
+               so no lattice can cover them.                        top's band only.
+D6   minor     "Decap of the row's threshold" is undefined, since   Decaps of the three thresholds, placed as the   the stage's decap counts per threshold
+               every row mixes thresholds.                          fillers are.                                    (``reports/decaps.txt``)
+D7   minor     The plan routed before placing decaps in one place   Decaps are placed before the tie nets are       the stage script, and sign-off ``drc`` and
+               and after in another.                                routed.                                         ``routing``
+D8   minor     "A tie cell for every spare input" could mean one    One tie-low cell per cluster; the goal counts   sign-off ``goals`` (``cells_added``),
+               tie per input.                                       spares and ties.                                ``make spare-lattice-pol``, ``-top``
+D9   minor     The arrival comparison had no bound, and no repair   Arrivals at SRAMs and port registers within     ``make revd-arrivals-pol``, ``-top`` (fails
+               is allowed, so a hold loss at FF from moved wires    1 ps of rev C's; clock nets and nets near a     above 1 ps); the stage's table of nets that
+               would have no fix.                                   limit keep rev C's wires, and a moved net that  made way (``reports/moved_nets.txt``)
+                                                                    comes near a limit gets rev C's wire back.
+===  ========  ===================================================  ==============================================  ============================================

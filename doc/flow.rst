@@ -331,6 +331,53 @@ cells added, removed, resized and moved under 1% of rev B's routed standard
 cells, and the power at 11.0 mW for the partition and 60.0 mW for the top with
 its partitions.
 
+Rev D spare-cell stage
+----------------------
+
+``make revd-pol`` and ``revd-top`` run ``eco/ulc_pol_revd.tcl`` and
+``ulc_top_revd.tcl``, each a few settings and ``eco/revd_spares.tcl``, on a copy
+of rev C's final database, then GDS and views. The top is timed with the rev D
+partition's views. The stage has no RTL of its own: the configurations read
+rev C's patched copy and its synthesis. Its rules are in the specification,
+section Rev D: spare cells and decap fill. In order, the stage
+
+- records every signal net's wire and removes the fillers by master name, so
+  that decaps, which the kit also calls spacers, stay in any later stage,
+- sets out the lattice and places each cluster's cells nearest its point with
+  every rev C cell locked,
+- holds the clock nets and every net within 60 ps of the setup limit or 25 ps
+  of the hold limit at a load, the worse of SS and FF on rev C's parasitics,
+  as special wiring, which the router neither moves nor routes again,
+- connects each cluster's tie net, fills every gap that a decap fits with
+  decaps and routes the tie nets by incremental global and detailed route,
+- moves a spare that the router can't reach or that a held wire crosses to a
+  free place nearby, its old places barred, and routes again, up to 12 rounds,
+- releases the held nets, compares every wire with its record, and times the
+  nets that made way on a new extraction; one that comes within those margins
+  of a limit and lost more than 0.5 ps gets its rev C wire back and is held
+  for another route,
+- fills the rest with fillers, writes the database, the DEF and a netlist
+  without any master that has no signal pin, checks the final wires and
+  extracts them.
+
+It stops on a rev C cell removed, resized or moved, a held wire that changed,
+a router marker, an antenna violation or an unrouted net.
+``eco/revd_timing.tcl`` writes each SRAM's and port register's clock arrival
+for rev C's database and rev D's at each corner in a session of its own, and
+``make revd-arrivals-pol`` and ``revd-arrivals-top`` compare them within
+1 ps. ``make equiv-revd-pol`` and ``equiv-revd-top`` prove each rev D netlist,
+with the spare cells left out by their ``spare_`` names, against the patched
+RTL and against rev C's netlist. ``make spare-lattice-pol``, ``-top``,
+``decap-count-pol`` and ``-top`` run the lattice and decap checks
+(verification document, section Rev D checks).
+
+The rev D configurations (``signoff/LEVEL_revd.toml``) read the patched copy and
+its synthesis, take the rev D partition's views at the top, and freeze ports,
+logic, clock tree, pins, pin order, outline and placement against rev C's
+final DEF, with ``spare_*`` under ``except``. Their goals hold the period at
+0.96969 ns, the rev C cells removed, resized and moved at 0, the cells added
+at least at the lattice's count (299 and 494), and the power at rev C's goals.
+
 Hand-off package
 ----------------
 
@@ -352,9 +399,10 @@ sign-off's, Liberty pins other than the LEF's, or a GDS whose top cell or size
 differs from the LEF. In scan shift the clock gates' enables are held high, and
 OpenSTA with the kit's clock-gate views then stops the clock at them, so a
 reader needs gate views without that condition to time the shift paths behind
-the gates. Rev B and rev C call the same script with their own flow folders and
-sign-off configurations, and ``--extra`` adds their ECO scripts, rev C's with
-the patch.
+the gates. Rev B, rev C and rev D call the same script with their own flow
+folders and sign-off configurations, and ``--extra`` adds their ECO scripts,
+rev C's with the patch and rev D's with each level's spare-cell table
+(``spare_cells.tsv``: cluster, instance, cell and location in um).
 
 Results
 -------

@@ -12,41 +12,54 @@ section Hand-off views, and these notes give what the chip needs beyond them.
 Ports, handshakes, registers and resets are defined in the interface
 specification, which is cited here rather than repeated.
 
-Figures come from the ``make signoff`` run of release 1.1 on a clean
-checkout: the sign-off of both levels at the three revisions and the flat
-timing, port-clock, IR split and scan flush checks that it runs. Rev A's and
-rev B's figures are those of release 1.0, which that run gave again.
+Figures come from the ``make signoff`` run of release 1.2 on a clean
+checkout: the sign-off of both levels at the four revisions and the flat
+timing, port-clock, IR split, scan flush, lattice and decap checks that it
+runs. Rev A's, rev B's and rev C's figures are those of release 1.0 and 1.1,
+which that run gave again.
 Positions are in um from the lower left corner of the top's die, with the top
 in R0.
 
 Revisions
 ---------
 
-Three revisions are delivered, each with its own hand-off package. Rev A runs
+Four revisions are delivered, each with its own hand-off package. Rev A runs
 ``clk`` at 983.04 MHz (1.01725 ns). Rev B runs it at 1,031.25 MHz, the
 fronthaul's 25.78125 Gb/s line clock divided by 25, with a period of 969.69 ps.
 Rev B was reached by one timing ECO round at each level on rev A's routed
 databases (the Flow document, section Timing ECO). Rev C is rev B at the same
 clock with the clock of each SRAM gated by its chip enable, a functional ECO on
 rev B's routed databases (the specification, section Rev C: SRAM clock
-gating). The outline, pins and their order, macros, power grid and the clock
-tree outside the 14 SRAM branches are the same in all three, so the outline,
-pin, reset, ring and scan data below hold for every revision.
+gating). Rev D is rev C with clusters of spare cells and decap fill, a stage on
+rev C's routed databases that moves no rev C cell (the specification, section
+Rev D: spare cells and decap fill), and is the base for tapeout of the
+line-clock part. The outline, pins and their order, macros, power grid and the
+clock tree outside the 14 SRAM branches are the same in all four, so the
+outline, pin, reset, ring and scan data below hold for every revision.
 
-==================================  =========================  =========================  ===========================
-item                                rev A                      rev B                      rev C
-==================================  =========================  =========================  ===========================
-``clk`` period in ``func``          1017.25 ps                 969.69 ps                  969.69 ps
-port budgets on ``clk``             406.9 ps in, 457.8 ps out  387.9 ps in, 436.4 ps out  as rev B
-partition cells, routed             25,223                     25,229 (6 buffers added,   25,231 (2 buffers replaced
-                                                               33 cells resized)          by gates, 2 ties added)
-top's own cells, routed             39,832                     39,834 (2 added, 19        39,842 (6 buffers replaced
-                                                               resized, 1 moved)          by gates, 6 ties and 2
-                                                                                          enable buffers added)
-SRAM clocks                         free-running               free-running               gated by ``ce``
-power, TT workload                  15.5 and 91.5 mW           16.0 and 94.8 mW           10.5 and 55.9 mW
-GDS, netlist, SPEF, Liberty         rev A's                    rev B's                    rev C's
-==================================  =========================  =========================  ===========================
+==============================  =====================  =====================  =====================  ======================
+item                            rev A                  rev B                  rev C                  rev D
+==============================  =====================  =====================  =====================  ======================
+``clk`` period in ``func``      1017.25 ps             969.69 ps              969.69 ps              969.69 ps
+port budgets on ``clk``         406.9 ps in,           387.9 ps in,           as rev B               as rev B
+                                457.8 ps out           436.4 ps out
+partition cells, routed         25,223                 25,229 (6 buffers      25,231 (2 buffers      25,530 (299 spare
+                                                       added, 33 cells        replaced by gates, 2   and tie cells added)
+                                                       resized)               ties added)
+top's own cells, routed         39,832                 39,834 (2 added, 19    39,842 (6 buffers      40,336 (494 spare
+                                                       resized, 1 moved)      replaced by gates, 6   and tie cells added)
+                                                                              ties and 2 enable
+                                                                              buffers added)
+SRAM clocks                     free-running           free-running           gated by ``ce``        as rev C
+spare clusters                  none                   none                   none                   23 a partition, 38 in
+                                                                                                     the top's band
+decap cells, area               none                   none                   none                   23,255 and 5,162 um2
+                                                                                                     a partition, 34,591
+                                                                                                     and 7,668 um2 at the
+                                                                                                     top
+power, TT workload              15.5 and 91.5 mW       16.0 and 94.8 mW       10.5 and 55.9 mW       10.5 and 55.9 mW
+GDS, netlist, SPEF, Liberty     rev A's                rev B's                rev C's                rev D's
+==============================  =====================  =====================  =====================  ======================
 
 The power row gives the partition and the whole top, partitions included. A
 chip built for one revision can take another's views without a change of
@@ -185,25 +198,25 @@ The static analysis of each level holds every supply pin shape at the ideal
 supply of 0.7 V, with the power of the workload run at TT. That power is
 15.5 mW for each partition and 91.5 mW for the whole top, partitions
 included, at rev A, 16.0 mW and 94.8 mW at rev B, and 10.5 mW and 55.9 mW at
-rev C, whose gated SRAMs draw their clock energy only in the cycles with
-``ce`` high. The SRAM power in it is what the typical Liberty view and the
+rev C and rev D, whose gated SRAMs draw their clock energy only in the cycles
+with ``ce`` high. The SRAM power in it is what the typical Liberty view and the
 configured 2.0 mW for each ``fakeram7_64x256`` and 1.0 mW for each
 ``fakeram7_128x64`` give. Because the drops of the levels add, the
 specification's limit of 3% per rail is shared as 1.5% for the partition and
 1.5% for the top. Percentages are of 0.7 V.
 
-=========================================  ====  =====  ===================  ===================  ===================
-figure                                     rail  limit  rev A                rev B                rev C
-=========================================  ====  =====  ===================  ===================  ===================
-partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)      0.22% (1.54 mV)
-partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)      0.22% (1.54 mV)
-top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)      0.47% (3.27 mV)
-top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)      0.48% (3.36 mV)
-top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)   0.45% (``u_pol0``)
-top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)   0.44% (``u_pol0``)
-both levels (IR split)                     VDD   3%     0.92%                0.95%                0.67%
-both levels (IR split)                     VSS   3%     0.93%                0.97%                0.66%
-=========================================  ====  =====  ===================  ===================  ===================
+=========================================  ====  =====  ===================  ===================  ===================  ===================
+figure                                     rail  limit  rev A                rev B                rev C                rev D
+=========================================  ====  =====  ===================  ===================  ===================  ===================
+partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)      0.22% (1.54 mV)      0.22% (1.55 mV)
+partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)      0.22% (1.54 mV)      0.22% (1.56 mV)
+top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)      0.47% (3.27 mV)      0.47% (3.27 mV)
+top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)      0.48% (3.36 mV)      0.48% (3.35 mV)
+top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)   0.45% (``u_pol0``)   0.45% (``u_pol0``)
+top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)   0.44% (``u_pol0``)   0.44% (``u_pol0``)
+both levels (IR split)                     VDD   3%     0.92%                0.95%                0.67%                0.67%
+both levels (IR split)                     VSS   3%     0.93%                0.97%                0.66%                0.67%
+=========================================  ====  =====  ===================  ===================  ===================  ===================
 
 At rev A and rev B the top's worst points lie at the weight SRAM of group 0
 (``VDD``) and the ``b`` SRAM of group 1 (``VSS``). At rev C, with the SRAMs
@@ -213,7 +226,7 @@ the chip's grid at the top's M7 straps, along them between the M8 crossings,
 and in the V7 vias adds to every figure above, and the specification's limit
 holds at the cells only while that drop stays within what the two levels leave
 unused: 2.08% on ``VDD`` and 2.07% on ``VSS`` at rev A, 2.05% and 2.03% at rev
-B, 2.33% and 2.34% at rev C. A chip that may carry rev A or rev B must keep to
+B, 2.33% and 2.34% at rev C, 2.33% and 2.33% at rev D. A chip that may carry rev A or rev B must keep to
 their smaller room.
 
 Clocks
@@ -377,6 +390,54 @@ scan port        chain                     clock         flops   polarity
 The scan flush run shifted a pattern and a walking one through every chain
 of the routed netlist and found no wrong cycle. Capture is not simulated.
 
+Spare cells and decaps
+----------------------
+
+Rev D holds clusters of spare cells for metal-only fixes and decap cells in the
+gaps of the rows. Every cluster has the same 13 cells, all LVT:
+
+=====================  =====  ==========================================
+cell                   count  pins
+=====================  =====  ==========================================
+INVx2_ASAP7_75t_L      2      ``A`` to ``Y``
+NAND2x2_ASAP7_75t_L    2      ``A``, ``B`` to ``Y``
+NOR2x2_ASAP7_75t_L     2      ``A``, ``B`` to ``Y``
+AOI22x1_ASAP7_75t_L    1      ``A1``, ``A2``, ``B1``, ``B2`` to ``Y``
+OAI22x1_ASAP7_75t_L    1      ``A1``, ``A2``, ``B1``, ``B2`` to ``Y``
+XOR2x2_ASAP7_75t_L     1      ``A``, ``B`` to ``Y``
+BUFx2_ASAP7_75t_L      1      ``A`` to ``Y``
+SDFHx2_ASAP7_75t_L     2      ``CLK``, ``D``, ``SE``, ``SI`` to ``QN``
+TIELOx1_ASAP7_75t_L    1      ``L``, the cluster's net ``spare_<cluster>_tie_low``
+=====================  =====  ==========================================
+
+Every input of a spare, the flops' clocks too, is on the cluster's tie net,
+and every output is open. A fix cuts the inputs it needs from the tie net in
+metal and wires them to the logic, and a spare flop's ``CLK`` then goes to a
+leaf net of the tree. The clusters stand on a 25 um lattice: 23 in each
+partition, in all four instances, and 38 in the top's band, none in the
+channels or the port-buffer rows, so every site of those regions lies within
+25 um of a cluster's cells (22.5 um at most in the partition and 23.0 um in
+the band). ``spare_cells.tsv`` in the rev D package lists every spare by
+cluster, instance, cell and place. A repair wire of 25 um adds about 11 ps to
+an x2 driver at SS, and a fix at the worst distance needs about 40 ps of setup
+slack.
+
+The decaps are the kit's DECAPx1 to DECAPx10 of the three thresholds, 23,255
+cells of 5,162 um2 in each partition and 34,591 of 7,668 um2 in the top's own
+rows, in every gap that one fits. They are physical cells and in no netlist.
+The kit's Liberty has no decap model and no dynamic drop analysis was made, so
+neither their benefit nor their leakage is measured. A later stage on rev D
+must remove fillers by master name only, since the kit's decaps are spacers
+like the fillers, and ``make decap-count-pol``, ``-top`` compare a database's
+decap count with rev D's.
+
+Each SRAM's and port register's clock arrival is within 0.13 ps of rev C's at
+SS and FF in the partition and 0.10 ps at the top, no rev C cell was added,
+removed, resized or moved, and every clock net keeps rev C's wires. The tie
+route moved 31 nets in the partition and 102 at the top, each with more than
+60 ps of setup and 25 ps of hold slack, and none lost more than 1.7 ps (3.7 ps
+at the top) of setup slack at a load.
+
 Sign-off timing
 ---------------
 
@@ -428,7 +489,7 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the ``make signoff`` run of release 1.1 each
+The design is not signed off. In the ``make signoff`` run of release 1.2 each
 level is SIGNOFF OPEN at every revision: the partition on its mutant score
 alone, the top on its ``levels`` check alone, which stays open while the
 partition is.
@@ -440,6 +501,8 @@ partition mutants, every revision       25 of 30 caught, 26 needed, listed as pe
 top ``levels`` check, every revision    open while the partition's run is open
 rev C SRAM clock of ``u_group0``'s      5.7 ps after rev B's at SS, against 5 ps, listed
 weight SRAM                             as pending
+rev D decaps                            no Liberty model and no dynamic drop analysis:
+                                        benefit and leakage not measured
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed
@@ -448,5 +511,5 @@ change of ``scan_en``, capture          not timed
 The five surviving mutants of the partition change no output by a reading of
 the RTL and in cycle-by-cycle comparisons of every output, but no proof has
 decided them. Rev C's draw from the patched RTL keeps four of them and adds
-one, in the normalizing shift of the tracker. The top's own mutant draw passes
-with 28 of 30 and 17 of 20.
+one, in the normalizing shift of the tracker, and rev D has rev C's draw. The
+top's own mutant draw passes with 28 of 30 and 17 of 20.

@@ -612,3 +612,98 @@ SRAM, top combiner weights            2.903 to 2.905  0.160           0.162
 The measured figures come from the ``make signoff`` run of release 1.1. Both
 levels meet their goals. The power report found activity on every pin, the
 gated clock nets included, and each gate draws 1.6 to 2.6 uW.
+
+Rev D: spare cells and decap fill
+---------------------------------
+
+Rev D prepares rev C for tapeout. It adds clusters of spare cells, so that a
+logic fix after the base layers are released needs new metal masks only, and
+fills the gaps of the rows with decap cells in place of plain fillers. The RTL
+is rev C's patched copy and the period rev B's 0.96969 ns. The change is an ECO
+stage on a copy of rev C's routed database of each level, the partition first
+and then the top, timed with the rev D partition's views. No rev C cell is
+added to, removed, resized or moved, and no timing repair is made. Rev A, rev B
+and rev C stay as released.
+
+Cluster. The cells that a fix of control logic needs are taken from the gate
+kinds of rev C's netlists:
+
+==========================  ==============  =============  =====================  =====
+kind                        rev C ulc_pol   rev C ulc_top  spare cell             count
+==========================  ==============  =============  =====================  =====
+inverter                    4,396           5,253          INVx2_ASAP7_75t_L      2
+two-input NAND              336             499            NAND2x2_ASAP7_75t_L    2
+two-input NOR               523             465            NOR2x2_ASAP7_75t_L     2
+AND-OR-invert (AOI21, 22)   224             192            AOI22x1_ASAP7_75t_L    1
+OR-AND-invert (OAI21, 22)   939             420            OAI22x1_ASAP7_75t_L    1
+XOR and XNOR                928             710            XOR2x2_ASAP7_75t_L     1
+buffer                      2,406           9,868          BUFx2_ASAP7_75t_L      1
+scan flip-flop (SDFH)       4,080           5,448          SDFHx2_ASAP7_75t_L     2
+tie-low                     5               11             TIELOx1_ASAP7_75t_L    1
+==========================  ==============  =============  =====================  =====
+
+The AND, OR and AO cells that synthesis also uses are built from a NAND or NOR
+and an inverter, and an AOI22 or OAI22 with one input tied serves for the
+three-input forms. The spares are LVT at the x2 drive where the kit has one
+(the AOI22 and OAI22 go to x1), so the SLVT share does not move and a spare can
+drive a repair wire. One tie-low cell per cluster takes every spare input,
+the flops' ``CLK``, ``D``, ``SE`` and ``SI`` among them, so no spare flop is a
+clock-tree sink that toggles. Spare outputs stay open. A cluster has 12 spares
+and a tie cell, 13 cells. Each instance is named ``spare_<cluster>_<kind>_<n>``
+(``spare_x2y3_nand2_1``), the tie ``spare_<cluster>_tie`` and its net
+``spare_<cluster>_tie_low``, where the cluster ``x<column>y<row>`` is its
+lattice point.
+
+Lattice. The clusters stand on a square lattice of 25 um pitch, centred on the
+region, so that no site lies more than half a pitch from the outer lines and
+no point of the region more than 25 um (Manhattan) from a lattice point. The
+region is the partition's core and the top's band below the partitions. The
+channels and the top's port-buffer rows take none. A point that falls in an
+SRAM's keep-out (the macro grown by its 1.08 um halo) moves to that SRAM's
+nearer end, north or south, 1.0 um outside the keep-out, and is dropped if it
+then lies within half a pitch of another point, since it adds no cover there.
+
+=============================  =====================  =========================
+figure                         ``ulc_pol``            ``ulc_top`` band
+=============================  =====================  =========================
+region (um)                    121.716 x 104.76       521.424 x 31.32
+lattice                        5 x 5, from            21 x 2, from
+                               (11.938, 3.460)        (11.792, 4.240)
+points in an SRAM keep-out     2 (x0y2, x4y2)         4 (x7y0, x9y0, x11y0, x13y0)
+moved and dropped              2, 0.7 um from the     4, 4.4 um from the point
+                               point above            above
+clusters                       23                     38
+spare and tie cells            299                    494
+share of rev C's cells         1.2% of 25,231         1.2% of 39,842
+=============================  =====================  =========================
+
+The plan expected 41 clusters in the band. The band is only 31.3 um tall, so
+its two rows of points lie 25 um apart, and each lower point that an SRAM
+takes moves to within 4.4 um of the point above it. The partition's clusters
+are in each of the four instances, 92 in all, and 1,690 spare and tie cells
+in the whole block.
+
+Repair wire. The final extraction gives 30.9 pF over 181,876 um of signal wire
+in the partition, 0.17 fF per um, so 25 um of wire is about 4.3 fF. At SS the
+kit's INVx2 (LVT) adds 2.55 ps per fF and its INVx1 5.08 ps per fF, about
+11 ps and 22 ps for 25 um. A fix that runs from a path out to a cluster at
+the lattice's worst distance and back drives about 8.5 fF more, about 22 ps on
+an x2 driver, and with the spare's own delay needs about 40 ps of setup slack,
+about rev C's worst slack (+42.9 ps in the partition). A fix on a path nearer
+critical takes a nearer cluster or a stronger driver.
+
+Decap. The kit's decap cells (DECAPx1, x2, x4, x6 and x10 of the L, R and SL
+thresholds) are placed in every gap of the rows that one fits, by the same
+placement as the fillers, which takes the threshold of the neighbouring cells,
+and the fillers fill what is left. The kit's Liberty has no decap model and no
+dynamic drop analysis is made, so neither the benefit nor the leakage of the
+decaps is measured. Decaps are physical cells like fillers and taps: no
+netlist that the flow writes holds them, and every own count leaves out each
+master without a signal pin.
+
+Timing. The stage makes no repair. Each SRAM's and each port register's clock
+arrival stays within 1 ps of rev C's at SS and FF, and every clock net keeps
+rev C's wires. Nets within 60 ps of the setup limit or 25 ps of the hold limit
+at a load, the worse of SS and FF, keep rev C's wires too. A net that the tie
+route moves and that then lies within those margins, having lost more than
+0.5 ps, gets rev C's wire back.

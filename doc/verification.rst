@@ -880,3 +880,55 @@ partition's multipliers on the feeds of the two SRAM branches are clocked up
 to 5.7 ps later. The scan flush needed one change for rev C: Liberty gives the
 clock gates no function, so each gate that a netlist places is simulated with
 the repository's ICG model under its own name.
+
+Rev D
+~~~~~
+
+Rev D's layouts are checked by rev C's scripts on the folders of
+``build/flow_revd``, with results under ``build/checks_revd``. The RTL is rev C's
+patched copy, whose four-state run ``x-check-revc`` covers it. The spare cells
+drive nothing and take their inputs and flop clocks from their cluster's tie
+cell, so the checks that read netlists leave them out by their ``spare_``
+names, each saying how many it left out and why: the equivalence proofs (a
+copy of the netlist without them, ``scripts/netlist_leave_out.py``), the scan
+check (``--leave-out``: every other SDFH flop must be on a chain) and the
+four-state check (a copy without them). A leave-out that matches nothing
+fails. Decaps are in no netlist, so no netlist check sees them.
+
+==================================  ==========================  ====================================================
+target                              rev C's target              inputs
+==================================  ==========================  ====================================================
+``flat-timing-revd``                ``flat-timing-revc``        netlists and SPEF in ``build/flow_revd``, compared
+                                                                with ``build/signoff/ulc_top_revd/report.json``
+``port-clocks-revd``                ``port-clocks-revc``        netlists and SPEF in ``build/flow_revd``
+``scan-flush-revd``                 ``scan-flush-revc``         ``final.v`` in ``build/flow_revd``, spares left out
+``x-check-netlist-revd``            ``x-check-netlist-revc``    ``final.v`` in ``build/flow_revd``, spares left out
+``vt-share-revd``                   ``vt-share-revc``           ``final.v`` in ``build/flow_revd``, against 32%
+``ir-split-revd``                   ``ir-split-revc``           ``build/signoff/ulc_pol_revd`` and ``ulc_top_revd``
+``revd-arrivals-pol``, ``-top``     ``revc-arrivals-pol``       arrival tables of ``eco/revd_timing.tcl`` of rev C's
+                                                                and rev D's final databases, within 1 ps
+``spare-lattice-pol``, ``-top``     none                        ``final.def`` of each level
+``decap-count-pol``, ``-top``       none                        ``final.def`` against the stage's count
+==================================  ==========================  ====================================================
+
+``scripts/spare_lattice.py`` groups the ``spare_`` instances of a DEF by
+cluster and takes a cluster as full when it holds exactly the specification's
+13 cells and they lie in a box of at most 12.5 um half-perimeter, half the
+pitch. For every site of every row in the region (the core, or the rows below
+the partitions at the top), except those under an SRAM or partition grown by
+its 1.08 um halo, it measures the Manhattan distance to the box of the nearest
+full cluster, and fails above 25 um, on a count of full clusters other than
+the lattice's, and on an input it can't read. ``make
+spare-lattice-rejects-bad`` removes the south-west cluster of the partition
+from a copy of its DEF and must fail. An inner cluster would not do: its four
+neighbours cover its sites at exactly the pitch. ``scripts/decap_count.py``
+counts the decaps of a DEF by master and threshold and compares them with the
+count that the stage wrote before the route, and ``make
+decap-count-rejects-bad`` must fail on a copy with the decaps removed, as a
+stock filler removal would leave it. ``eco/revd_arrivals.py`` compares the
+late and early clock arrival of every SRAM and port register at SS and FF and
+fails on a shift over 1 ps, a missing row, an untimed figure or a table
+without an SRAM. ``tests/test_spare_lattice.py``, ``test_decap_count.py`` and
+``test_revd_arrivals.py``, in CI, hold the three scripts to small hand-written
+cases, each with its bad ones, and ``make scan-flush-revd-rejects-bad`` runs
+the scan count on rev D's netlists with nothing left out, which must fail.

@@ -26,7 +26,7 @@ set band_below ulc_pol
 set lattice_pitch 25
 set lattice_end_gap 1.0
 
-# nets within these slacks of a limit (ps, setup at SS and hold at FF) keep their wires; a net that made way
+# nets within these slacks of a limit at a load (ps, the worse of SS and FF) keep their wires; a net that made way
 # and ends within them, more than the last figure down, has lost timing
 set setup_guard 60
 set hold_guard 25

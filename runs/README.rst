@@ -42,4 +42,8 @@ run    level and flow            stage         WNS             TNS    hold   ove
 16     top rev B, release 1.1    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
 16     pol rev C, release 1.1    sign-off      +43.2 (969.69)  0      +9.2   0         0     25,231  OPEN: mutants
 16     top rev C, release 1.1    sign-off      +47.2 (969.69)  0      +10.3  0         0     39,842  OPEN: levels; SRAM +5.7 ps
+17     pol rev D, stage          sign-off      +42.9 (969.69)  0      +9.2   --        0     25,530  OPEN: mutants, record
+17     top rev D, stage          sign-off      +47.2 (969.69)  0      +10.3  --        0     40,336  OPEN: levels, record
+17     pol rev D, release 1.2    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
+17     top rev D, release 1.2    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

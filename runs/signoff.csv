@@ -46,6 +46,22 @@ ulc_pol_revc,synth_cells,22068
 ulc_pol_revc,timed_endpoints,17636
 ulc_pol_revc,touched_cells_share,0.000237822
 ulc_pol_revc,wire_length_um,181694
+ulc_pol_revd,bench_cycles_per_snapshot,18
+ulc_pol_revd,cell_area_um2,3882.61
+ulc_pol_revd,core_area_um2,12751
+ulc_pol_revd,die_area_um2,13244.8
+ulc_pol_revd,excepted_endpoints,244
+ulc_pol_revd,exceptions,9
+ulc_pol_revd,hold_slack_ns,0.009189
+ulc_pol_revd,max_delays_ns,1
+ulc_pol_revd,period_ns,0.96969
+ulc_pol_revd,power_mw,10.49
+ulc_pol_revd,rev_c_cells_changed,0
+ulc_pol_revd,setup_slack_ns,0.042908
+ulc_pol_revd,snapshot_rate_msps,57.2921
+ulc_pol_revd,synth_cells,22068
+ulc_pol_revd,timed_endpoints,17636
+ulc_pol_revd,wire_length_um,181876
 ulc_top,bench_cycles_per_sample,18
 ulc_top,cell_area_um2,5592.45
 ulc_top,core_area_um2,74334.2
@@ -93,3 +109,19 @@ ulc_top_revc,synth_cells,30451
 ulc_top_revc,timed_endpoints,23750
 ulc_top_revc,touched_cells_share,0.000502084
 ulc_top_revc,wire_length_um,296261
+ulc_top_revd,bench_cycles_per_sample,18
+ulc_top_revd,cell_area_um2,5672.74
+ulc_top_revd,core_area_um2,74334.2
+ulc_top_revd,die_area_um2,75773.1
+ulc_top_revd,excepted_endpoints,340
+ulc_top_revd,exceptions,9
+ulc_top_revd,hold_slack_ns,0.010306
+ulc_top_revd,max_delays_ns,1
+ulc_top_revd,period_ns,0.96969
+ulc_top_revd,power_mw,55.9154
+ulc_top_revd,rev_c_cells_changed,0
+ulc_top_revd,sample_rate_msps,57.2921
+ulc_top_revd,setup_slack_ns,0.047231
+ulc_top_revd,synth_cells,30451
+ulc_top_revd,timed_endpoints,23750
+ulc_top_revd,wire_length_um,296592
