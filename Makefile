@@ -9,6 +9,7 @@ include tools/sim.mk
 include eco/eco.mk
 include eco/revc.mk
 include eco/revd.mk
+include eco/reve.mk
 include tools/checks.mk
 include eco/revd_checks.mk
 include flow/handoff.mk
