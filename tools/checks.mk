@@ -1,5 +1,5 @@
-# the project's own checks beyond sign-off, with outputs under build/checks and rev B's, rev C's and rev D's under
-# build/checks_revb, build/checks_revc and build/checks_revd
+# the project's own checks beyond sign-off, with outputs under build/checks and rev B's to rev E's under
+# build/checks_revb to build/checks_reve
 
 CHECKS_DIR ?= build/checks
 REVB_CHECKS_DIR ?= build/checks_revb
@@ -33,6 +33,12 @@ flat-timing-revc:
 flat-timing-revd:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVD_TOP) \
 	    --pol-dir $(REVD_POL) --report build/signoff/ulc_top_revd/report.json --out $(REVD_CHECKS_DIR)/flat_timing
+
+# rev E's layouts, with the rewired spares, at rev B's func period
+.PHONY: flat-timing-reve
+flat-timing-reve:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/flat_timing.py --timer "$(FLAT_TIMER)" --top-dir $(REVE_TOP) \
+	    --pol-dir $(REVE_POL) --report build/signoff/ulc_top_reve/report.json --out $(REVE_CHECKS_DIR)/flat_timing
 
 # four-state run of each level's RTL from an all-X start through both resets at their minimum
 X_SIMULATE ?= poppy sim -f {filelist} {harness} --timescale 1ns/1ps --top x_harness -G TOP={top} --seed 1
@@ -91,6 +97,12 @@ x-check-netlist-revd:
 	    --pol-dir $(REVD_POL) --top-dir $(REVD_TOP) --probe $(SRAM_PROBE) --leave-out 'spare_*' \
 	    --leave-out-reason "$(SPARE_REASON)" --out $(REVD_CHECKS_DIR)/x_check_netlist
 
+.PHONY: x-check-netlist-reve
+x-check-netlist-reve: $(REVE_POL)/reports/spare_cells.tsv $(REVE_TOP)/reports/spare_cells.tsv
+	$(PYTHON) scripts/x_check.py --netlist --command "$(X_NETLIST_SIMULATE)" --platform $(PLATFORM_DIR) \
+	    --pol-dir $(REVE_POL) --top-dir $(REVE_TOP) --probe $(SRAM_PROBE) $(foreach item,$(REVE_UNUSED),--leave-out-names $(item)) \
+	    --leave-out-reason "$(UNUSED_SPARE_REASON)" --out $(REVE_CHECKS_DIR)/x_check_netlist
+
 # a small partition netlist passes, and a copy of it with one flop's reset cut fails
 x-check-rejects-bad:
 	X_NETLIST_SIMULATE="$(X_NETLIST_SIMULATE)" $(PYTHON) tests/test_x_check_netlist.py
@@ -123,6 +135,11 @@ port-clocks-revc:
 port-clocks-revd:
 	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVD_TOP) \
 	    --pol-dir $(REVD_POL) --out $(REVD_CHECKS_DIR)/port_clocks
+
+.PHONY: port-clocks-reve
+port-clocks-reve:
+	ULC_CLK_PERIOD=$(REVB_PERIOD) $(PYTHON) scripts/port_clocks.py --timer "$(FLAT_TIMER)" --top-dir $(REVE_TOP) \
+	    --pol-dir $(REVE_POL) --out $(REVE_CHECKS_DIR)/port_clocks
 
 # the netlist proof on two small netlists: a swap and a buffer must pass, an AND made an OR must end unequal
 EQUIV_CASES := tests/cases/equiv_netlists
