@@ -12,6 +12,7 @@ include eco/revd.mk
 include eco/reve.mk
 include tools/checks.mk
 include eco/revd_checks.mk
+include eco/reve_checks.mk
 include flow/handoff.mk
 
 .PHONY: help ci signoff model-test cases vt-share vt-share-revb ir-split
@@ -85,6 +86,23 @@ ir-split-revd:
 	@mkdir -p $(REVD_CHECKS_DIR)
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_revd --top build/signoff/ulc_top_revd --max-pct 3.0 \
 	    > $(REVD_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVD_CHECKS_DIR)/ir_split.txt; exit $$status
+
+# rev E: SLVT share, scan chains with the unused spare flops of each level's table left out, and IR split
+REVE_UNUSED = pol=$(REVE_POL)/reports/spares_unused.txt top=$(REVE_TOP)/reports/spares_unused.txt
+.PHONY: vt-share-reve scan-flush-reve ir-split-reve
+vt-share-reve: $(REVE_POL)/6_final.odb $(REVE_TOP)/6_final.odb
+	$(PYTHON) scripts/vt_share.py --max-pct 32 --macro 'fakeram7_\w+' --macro ulc_pol \
+	    ulc_pol=$(REVE_POL)/final.v ulc_top=$(REVE_TOP)/final.v
+
+scan-flush-reve: $(REVE_POL)/reports/spare_cells.tsv $(REVE_TOP)/reports/spare_cells.tsv
+	$(PYTHON) scripts/scan_flush.py --jobs $(CHECK_THREADS) --pol $(REVE_POL)/final.v --top $(REVE_TOP)/final.v \
+	    $(foreach item,$(REVE_UNUSED),--leave-out-names $(item)) --leave-out-reason "$(UNUSED_SPARE_REASON)" \
+	    --out $(REVE_CHECKS_DIR)/scan_flush
+
+ir-split-reve:
+	@mkdir -p $(REVE_CHECKS_DIR)
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ulc_pol_reve --top build/signoff/ulc_top_reve --max-pct 3.0 \
+	    > $(REVE_CHECKS_DIR)/ir_split.txt; status=$$?; cat $(REVE_CHECKS_DIR)/ir_split.txt; exit $$status
 
 # static drop of each rail, the partition's own and the top's at the partitions' supply pins, against 3%
 ir-split:

@@ -130,27 +130,42 @@ Hop counts along the ring: the top's node 0, ``u_pol3`` 1, ``u_pol2`` 2,
 
 Partition registers:
 
-=======  ==========  ====  =======  ===============================================
-address  name        kind  reset    function
-=======  ==========  ====  =======  ===============================================
-0x00     ``ID``      RO    0x0C01   node kind
-0x01     ``KEXP``    RW    5        forgetting exponent k in bits 3:0; a write below 1 stores 1, above 10 stores 10
-0x02     ``P0``      RW    0x8000   initial P (1.0), used by the initialization after ``rst_n``
-0x08     ``TAGERR``  RO    0        snapshots discarded for bad tags, saturating at 0xFFFF
-0x09     ``STATUS``  RO    0        bit 0: initialized and ready for input
-=======  ==========  ====  =======  ===============================================
+=======  ==========  ====  =========  ===============================================
+address  name        kind  reset      function
+=======  ==========  ====  =========  ===============================================
+0x00     ``ID``      RO    0x0C01     node kind
+0x01     ``KEXP``    RW    5          forgetting exponent k in bits 3:0; a write below 1 stores 1, above 10 stores 10
+0x02     ``P0``      RW    0x8000     initial P (1.0), used by the initialization after ``rst_n``
+0x03     ``REV``     RO    see below  metal revision of the partition in bits 3:0; bits 15:4 read zero
+0x08     ``TAGERR``  RO    0          snapshots discarded for bad tags, saturating at 0xFFFF
+0x09     ``STATUS``  RO    0          bit 0: initialized and ready for input
+=======  ==========  ====  =========  ===============================================
 
 Top registers:
 
-=======  =============  ====  =======  ==============================================
-address  name           kind  reset    function
-=======  =============  ====  =======  ==============================================
-0x00     ``ID``         RO    0x0C00   node kind
-0x01     ``RHO``        RW    3277     rho in units of 2^-15 (0.1); a write below 128 stores 128, above 32767 stores 32767
-0x08     ``MISMATCH0``  RO    0        beams dropped by group 0's aligner, saturating at 0xFFFF
-0x09     ``MISMATCH1``  RO    0        beams dropped by group 1's aligner, saturating
-0x0A     ``STATUS``     RO    0        bit 0: initialized and ready for beams
-=======  =============  ====  =======  ==============================================
+=======  =============  ====  =========  ==============================================
+address  name           kind  reset      function
+=======  =============  ====  =========  ==============================================
+0x00     ``ID``         RO    0x0C00     node kind
+0x01     ``RHO``        RW    3277       rho in units of 2^-15 (0.1); a write below 128 stores 128, above 32767 stores 32767
+0x03     ``REV``        RO    see below  metal revision of the top level in bits 3:0; bits 15:4 read zero
+0x08     ``MISMATCH0``  RO    0          beams dropped by group 0's aligner, saturating at 0xFFFF
+0x09     ``MISMATCH1``  RO    0          beams dropped by group 1's aligner, saturating
+0x0A     ``STATUS``     RO    0          bit 0: initialized and ready for beams
+=======  =============  ====  =========  ==============================================
+
+``REV`` is a constant of each level's layout, not a register that resets. It
+tells metal revisions of the same base layers apart, so that software can
+identify a part after a metal-only fix. Each partition reads its own value,
+because it is a hardened block with a metal revision of its own. A write to
+``REV`` is ignored.
+
+========  ===========================================  ===============
+revision  address 0x03                                 reads
+========  ===========================================  ===============
+A to D    no register, so revision 0                   0x0000
+E         ``REV``, added by a metal-only ECO on rev D  0x0001
+========  ===========================================  ===============
 
 Crossings. The settings (``KEXP``, ``P0``, ``RHO``) live in the ring domain. A
 write, or a request from the core after its reset, loads a held copy and raises

@@ -94,8 +94,11 @@ $(REVE_OUT)/%/6_final.odb: $(REVE_OUT)/%/rewire.sum
 
 # the spare-cell table with the spares in use, and the names that the proofs and the four-state check leave out
 $(REVE_OUT)/%/reports/spare_cells.tsv: $(REVE_OUT)/%/6_final.odb scripts/spare_table.py
-	@$(PYTHON) scripts/spare_table.py --def $(REVE_OUT)/$*/final.def --lef $(CELL_LEFS) --out $@ \
+	@$(PYTHON) scripts/spare_table.py --def $(REVE_OUT)/$*/final.def --lef $(CELL_LEFS) $(REVE_TABLE_LEFS_$*) --table $@ \
 	    --leave-out $(REVE_OUT)/$*/reports/spares_unused.txt
+
+REVE_TABLE_LEFS_ulc_pol = $(MACRO_LEFS_ulc_pol)
+REVE_TABLE_LEFS_ulc_top = $(LEF_DIR)/fakeram7_128x64.lef $(REVE_POL)/views/ulc_pol.lef
 
 # each SRAM's and port register's clock arrival against rev D's, both corners
 .PHONY: reve-arrivals-pol reve-arrivals-top

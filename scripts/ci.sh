@@ -21,11 +21,17 @@ step decap-count-rejects-bad python3 tests/test_decap_count.py
 step revd-arrivals-rejects-bad python3 tests/test_revd_arrivals.py
 step revd-pol-configuration-valid signoff validate signoff/ulc_pol_revd.toml
 step revd-top-configuration-valid signoff validate signoff/ulc_top_revd.toml
+step reve-pol-configuration-valid signoff validate signoff/ulc_pol_reve.toml
+step reve-top-configuration-valid signoff validate signoff/ulc_top_reve.toml
+step spare-table-rejects-bad python3 tests/test_spare_table.py
 step signoff-pol-function signoff run signoff/ulc_pol.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pol
 step signoff-top-function signoff run signoff/ulc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 step rtl-revc make rtl-revc
 step signoff-pol-revc-function signoff run signoff/ulc_pol_revc.toml --only lock,design,bench --out build/signoff/ci_pol_revc
 step signoff-top-revc-function signoff run signoff/ulc_top_revc.toml --only lock,design,bench --out build/signoff/ci_top_revc
+step rtl-reve make rtl-reve tb-reve
+step signoff-pol-reve-function signoff run signoff/ulc_pol_reve.toml --only lock,design,bench --out build/signoff/ci_pol_reve
+step signoff-top-reve-function signoff run signoff/ulc_top_reve.toml --only lock,design,bench --out build/signoff/ci_top_reve
 step place-pol make place-pol NUM_THREADS="$threads"
 step equiv-pol make equiv-pol NUM_THREADS="$threads"
 step floorplan-pol make check-floorplan-pol

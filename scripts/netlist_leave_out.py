@@ -32,7 +32,8 @@ def leave_out(text, patterns):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pattern", action="append", required=True, help="instance and wire names left out")
+    parser.add_argument("--pattern", action="append", default=[], help="instance and wire names left out")
+    parser.add_argument("--names", type=Path, help="file of instance names left out, one a line")
     parser.add_argument("--reason", required=True)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("out", type=Path)
@@ -41,14 +42,34 @@ def main():
     if not args.netlist.is_file():
         print(f"leave out: missing {args.netlist}")
         return 1
-    text, instances, wires = leave_out(args.netlist.read_text(), args.pattern)
+    patterns = list(args.pattern)
+    described = patterns[:]
+    if args.names:
+        if not args.names.is_file():
+            print(f"leave out: missing {args.names}")
+            return 1
+        names = args.names.read_text().split()
+        if not names:
+            print(f"leave out: {args.names} names nothing")
+            return 1
+        # names are exact: brackets and stars in them are no wildcards
+        patterns += [re.sub(r"([\[\]*?])", r"[\1]", name) for name in names]
+        described.insert(0, f"the {len(names)} names of {args.names}")
+    if not patterns:
+        parser.error("give --pattern or --names")
+    text, instances, wires = leave_out(args.netlist.read_text(), patterns)
     if not instances:
-        print(f"leave out: no instance of {args.netlist} matches {' '.join(args.pattern)}")
+        print(f"leave out: no instance of {args.netlist} matches {' '.join(described)}")
         return 1
+    if args.names:
+        missing = set(names) - set(instances)
+        if missing:
+            print(f"leave out: {len(missing)} names of {args.names} are no instance of {args.netlist}, such as {sorted(missing)[0]}")
+            return 1
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(text)
     print(f"left out of {args.netlist.name}: {len(instances)} instances and {len(wires)} wires named "
-          f"{' '.join(args.pattern)}, because {args.reason}")
+          f"{' '.join(described)}, because {args.reason}")
     return 0
 
 

@@ -221,10 +221,21 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--leave-out", action="append", default=[], help="names of scan flops that no chain takes")
+    parser.add_argument("--leave-out-names", action="append", default=[],
+                        help="LEVEL=FILE: instance names of that level that no chain takes, one a line")
     parser.add_argument("--leave-out-reason", default="")
     args = parser.parse_args()
-    if args.leave_out and not args.leave_out_reason:
+    if (args.leave_out or args.leave_out_names) and not args.leave_out_reason:
         parser.error("--leave-out needs --leave-out-reason")
+    names_by_level = {}
+    for item in args.leave_out_names:
+        level, _, file_name = item.partition("=")
+        path = Path(file_name)
+        if level not in ("pol", "top") or not path.is_file():
+            parser.error(f"--leave-out-names {item}: give pol= or top= and an existing file")
+        names_by_level[level] = set(path.read_text().split())
+        if not names_by_level[level]:
+            parser.error(f"--leave-out-names {item}: the file names nothing")
 
     for path in (args.pol, args.top):
         if not path.is_file():
@@ -248,15 +259,18 @@ def main():
     failed = False
     for level, (netlist, on_chains) in counted.items():
         flops = {name for name, (cell, pins) in netlist.cells.items() if cell.startswith("SDFH")}
-        left_out = {name for name in flops - on_chains if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leave_out)}
+        listed = names_by_level.get(level, set())
+        left_out = {name for name in flops - on_chains
+                    if name in listed or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.leave_out)}
         off_chains = sorted(flops - on_chains - left_out)
         print(f"ulc_{level}: {len(flops)} scan flops, {len(on_chains)} on chains, {len(left_out)} left out by name")
-        if args.leave_out:
+        if args.leave_out or listed:
+            described = " ".join(args.leave_out + ([f"{len(listed)} names listed for ulc_{level}"] if listed else []))
             if not left_out:
-                print(f"  no flop off the chains matches {' '.join(args.leave_out)}")
+                print(f"  no flop off the chains matches {described}")
                 failed = True
             else:
-                print(f"  left out: {' '.join(args.leave_out)}, because {args.leave_out_reason}")
+                print(f"  left out: {described}, because {args.leave_out_reason}")
         if off_chains:
             print(f"  {len(off_chains)} scan flops on no chain, such as {off_chains[:5]}")
             failed = True

@@ -95,7 +95,31 @@ step decap-count-pol make decap-count-pol
 step decap-count-top make decap-count-top
 step decap-count-rejects-bad make decap-count-rejects-bad
 
-# hand-off packages of the four revisions, and the builder on bad inputs
+# rev E: the metal revision register on rev D's spares, a metal-only stage on rev D's routed databases, partition
+# first, each proved against the rev E patched RTL and signed off at 0.96969 ns
+step reve-pol make reve-pol NUM_THREADS="$threads"
+step reve-arrivals-pol make reve-arrivals-pol
+step equiv-reve-pol make equiv-reve-pol NUM_THREADS="$threads"
+step signoff-pol-reve signoff_level signoff/ulc_pol_reve.toml
+step reve-top make reve-top NUM_THREADS="$threads"
+step reve-arrivals-top make reve-arrivals-top
+step equiv-reve-top make equiv-reve-top NUM_THREADS="$threads"
+step signoff-top-reve signoff_level signoff/ulc_top_reve.toml
+
+# the own checks on rev E, with the lattice read from the nets, the decap count held to rev D's and the bad case
+step flat-timing-reve make flat-timing-reve
+step port-clocks-reve make port-clocks-reve
+step scan-flush-reve make scan-flush-reve
+step x-check-netlist-reve make x-check-netlist-reve
+step vt-share-reve make vt-share-reve
+step ir-split-reve make ir-split-reve
+step spare-lattice-reve-pol make spare-lattice-reve-pol
+step spare-lattice-reve-top make spare-lattice-reve-top
+step spare-lattice-reve-rejects-bad make spare-lattice-reve-rejects-bad
+step decap-count-reve-pol make decap-count-reve-pol
+step decap-count-reve-top make decap-count-reve-top
+
+# hand-off packages of the five revisions, and the builder on bad inputs
 step handoff make handoff NUM_THREADS="$threads"
 step handoff-rejects-bad make handoff-rejects-bad
 

@@ -48,12 +48,16 @@ def netlist_filelist(args, level, cells):
     missing = [path for path in netlists if not path.is_file()]
     if missing:
         raise FileNotFoundError(", ".join(str(path) for path in missing))
-    if args.leave_out:
+    if args.leave_out or args.leave_out_names:
         copies = []
-        for path in netlists:
-            text, instances, wires = leave_out(path.read_text(), args.leave_out)
+        for path, netlist_level in zip(netlists, ["pol", "top"]):
+            patterns = args.leave_out + args.leave_out_names.get(netlist_level, [])
+            text, instances, wires = leave_out(path.read_text(), patterns)
             if not instances:
-                raise LookupError(f"no instance of {path} matches {' '.join(args.leave_out)}")
+                raise LookupError(f"no instance of {path} matches {' '.join(args.leave_out) or 'the names given'}")
+            missing = set(args.leave_out_exact.get(netlist_level, [])) - set(instances)
+            if missing:
+                raise LookupError(f"{len(missing)} names given for {path} are no instance of it, such as {sorted(missing)[0]}")
             copy = args.out / f"{level}_{path.parent.name}.v"
             copy.write_text(text)
             print(f"ulc_{level}: {len(instances)} instances of {path} left out by name, because {args.leave_out_reason}")
@@ -117,10 +121,25 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/x_check")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--leave-out", action="append", default=[], help="instance names left out of the netlists")
+    parser.add_argument("--leave-out-names", action="append", default=[],
+                        help="LEVEL=FILE: instance names left out of that level's netlist, one a line")
     parser.add_argument("--leave-out-reason", default="")
     args = parser.parse_args()
-    if args.leave_out and not (args.netlist and args.leave_out_reason):
+    if (args.leave_out or args.leave_out_names) and not (args.netlist and args.leave_out_reason):
         parser.error("--leave-out needs --netlist and --leave-out-reason")
+    names_files = args.leave_out_names
+    args.leave_out_names, args.leave_out_exact = {}, {}
+    for item in names_files:
+        netlist_level, _, file_name = item.partition("=")
+        path = Path(file_name)
+        if netlist_level not in ("pol", "top") or not path.is_file():
+            parser.error(f"--leave-out-names {item}: give pol= or top= and an existing file")
+        names = path.read_text().split()
+        if not names:
+            parser.error(f"--leave-out-names {item}: the file names nothing")
+        args.leave_out_exact[netlist_level] = names
+        # names are exact: brackets and stars in them are no wildcards
+        args.leave_out_names[netlist_level] = [re.sub(r"([\[\]*?])", r"[\1]", name) for name in names]
 
     args.out.mkdir(parents=True, exist_ok=True)
     harness = ROOT / "tests/xcheck/x_harness.sv"
