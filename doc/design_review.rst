@@ -136,3 +136,46 @@ D9   minor     The arrival comparison had no bound, and no repair   Arrivals at 
                would have no fix.                                   limit keep rev C's wires, and a moved net that  made way (``reports/moved_nets.txt``)
                                                                     comes near a limit gets rev C's wire back.
 ===  ========  ===================================================  ==============================================  ============================================
+
+Rev E review
+------------
+
+Two reviewers who had no part in the change read the requirements, the section
+Rev E: metal revision register, a metal-only ECO of the plan and the released
+repository before any work on it. The fixes are in the specification, section
+Rev E: metal revision register.
+
+===  ========  ===================================================  ==============================================  ============================================
+#    severity  failing case                                         fix                                             covered by
+===  ========  ===================================================  ==============================================  ============================================
+E1   serious   Taking a kind only from a cluster that keeps one of  Any spare may be used, nearest first,           ``make spare-lattice-reve-pol``, ``-top``,
+               it forbids the AOI22, OAI22, XOR2 and buffer and     preferring a cluster that keeps another of the  and ``spare-lattice-reve-rejects-bad``
+               leaves a third of the spares usable, and the         kind; the lattice check reads the nets and      (NAND2s used up around the ring node fail)
+               lattice check could never fail.                      holds every site within 50 um of a free spare
+                                                                    of each kind, against rev D's figures.
+E2   serious   No ``read_word[0]`` net is left after synthesis,     The specification finds the insertion point in  ``make equiv-reve-pol``, ``-top`` against
+               and a decode alone at the D pin of ``ring_out[0]``   rev D's netlists; the term taps nets that hold  the patched RTL (a first top term with the
+               forces bit 0 of the next frame's hop count and       the byte-2 read select, the no-sof and byte-1   wrong polarity failed it); the rev E bench
+               answers a read during the ring reset.                conditions and the register's clear.            cases of a ring reset during a read of 0x03
+                                                                                                                    and of a frame to another hop after one
+E3   serious   Rev D's checks drop every ``spare_`` cell, so rev    A spare is used when its output net has a       ``make equiv-reve-pol``, ``-top``,
+               E's gates would vanish from the proofs and the       load, and keeps its name; the leave-out lists   ``x-check-netlist-reve``,
+               four-state check, and a renamed spare counts as a    come from the spare-cell table.                 ``scan-flush-reve``, each on
+               cell removed and added.                                                                              ``spares_unused.txt``;
+                                                                                                                    ``tests/test_spare_table.py``
+E4   minor     "A later revision adds that bit's OR" turns          Each metal revision rewires every bit whose     the specification, section Rev E: metal
+               revision 1 into 3.                                   value changes.                                  revision register
+E5   minor     The released bench read only 0x3F as an empty        The benches are no longer locked; they read     sign-off ``bench`` of the rev A to rev D
+               address, so a zero at 0x03 before rev E was          0x03 at every node and expect zero at rev A to  configurations with the released benches
+               untested, and the bench was locked.                  rev D.
+E6   minor     Rev D's stage let other nets make way, so reused as  Rev E holds every net but the changed ones as   sign-off ``frozen`` (base layers and the
+               it is it would move other wires and masks.           special wiring and compares each with its       unchanged layers), the stage's own
+                                                                    record.                                         comparison, ``make reve-arrivals-pol``,
+                                                                                                                    ``-top``
+E7   minor     The plan rewrote the partition's Liberty for an arc  The views are written again because the top is  the comparison of the rev E and rev D
+               through the new gates, but ``ring_out`` comes from   timed with views of the delivered database,     partition views in the run record Rev E and
+               a port register.                                     and compared with rev D's.                      release 1.3
+E8   minor     Rev D's proof of netlist against netlist must fail   It does not apply to rev E; the frozen table    ``make equiv-reve-pol``, ``-top``; sign-off
+               at address 0x03.                                     and the proof against the patched RTL stand     ``frozen``
+                                                                    in.
+===  ========  ===================================================  ==============================================  ============================================

@@ -378,6 +378,55 @@ final DEF, with ``spare_*`` under ``except``. Their goals hold the period at
 0.96969 ns, the rev C cells removed, resized and moved at 0, the cells added
 at least at the lattice's count (299 and 494), and the power at rev C's goals.
 
+Rev E metal-only stage
+----------------------
+
+``make rtl-reve`` copies rev C's patched RTL to ``build/rtl_reve`` and applies
+``eco/reve_rev_register.patch``, and ``make tb-reve`` copies the benches to
+``build/tb_reve`` and applies ``eco/reve_bench.patch``. ``make reve-pol`` and
+``reve-top`` synthesize the patched RTL, run ``eco/ulc_pol_reve.tcl`` and
+``ulc_top_reve.tcl`` on a copy of rev D's final database, then GDS, views and
+the spare-cell table. Each settings file names the rev D nets that the term
+taps, the gates by kind with their inputs, and the pin that moves
+(specification, section Rev E: metal revision register). ``eco/reve_rewire.tcl``
+
+- records every cell with its master, place, orientation and status, fillers
+  and decaps included, and every signal net's wire,
+- checks that each named net and pin is in rev D's database,
+- takes for each gate the nearest free spare of its kind to the moved pin,
+- holds every net but the changed ones as special wiring and removes the
+  fillers by master name,
+- moves the spares' inputs off their tie nets onto the tapped nets, gives each
+  gate an output net (``reve_<gate>``) and moves the pin onto the last gate,
+- takes the wires of the changed nets off and routes them by incremental
+  global and detailed route with M3 as the top layer, raising it one layer
+  after a route with markers and taking another spare where a held wire shuts
+  a spare's pin in,
+- releases the held nets and compares every one with its record,
+- writes each changed net's layers and the masks of the revision
+  (``reports/masks.txt``, ``changed_nets.txt``) and the gates with their spares
+  (``rev_gates.txt``),
+- puts every filler back under its own name, master and place, and writes the
+  database, the DEF, the netlist and the extraction as rev D's stage does.
+
+It stops on a cell added, removed, moved or changed, a held wire that changed,
+a router marker, an antenna violation or an unrouted net.
+``scripts/spare_table.py`` writes ``reports/spare_cells.tsv`` with each spare's
+use, the net it drives and that net's loads, and ``spares_unused.txt``, the
+names that the proofs, the scan flush and the four-state check leave out.
+``make reve-arrivals-pol`` and ``-top`` compare the arrivals with rev D's
+within 1 ps. ``make equiv-reve-pol`` and ``-top`` prove each rev E netlist,
+without its unused spares, against the rev E patched RTL. The proof of rev D
+against rev C's netlist does not apply, since address 0x03 differs by design.
+
+The rev E configurations (``signoff/LEVEL_reve.toml``) read the patched copy,
+its synthesis and bench, take the rev E partition's views at the top, and
+freeze ports, clock tree, pins, pin order, outline, placement and base layers
+against rev D's final DEF, with ``layers`` naming the metal and via layers
+that the route left as they were. ``logic`` is not frozen, because the
+function changes. Their goals hold the period at 0.96969 ns, the cells added,
+removed, resized and moved at 0, and the power at rev C's and rev D's goals.
+
 Hand-off package
 ----------------
 
@@ -399,10 +448,12 @@ sign-off's, Liberty pins other than the LEF's, or a GDS whose top cell or size
 differs from the LEF. In scan shift the clock gates' enables are held high, and
 OpenSTA with the kit's clock-gate views then stops the clock at them, so a
 reader needs gate views without that condition to time the shift paths behind
-the gates. Rev B, rev C and rev D call the same script with their own flow
-folders and sign-off configurations, and ``--extra`` adds their ECO scripts,
-rev C's with the patch and rev D's with each level's spare-cell table
-(``spare_cells.tsv``: cluster, instance, cell and location in um).
+the gates. Rev B to rev E call the same script with their own flow folders and
+sign-off configurations, and ``--extra`` adds their ECO scripts, rev C's with
+the patch, rev D's with each level's spare-cell table (``spare_cells.tsv``:
+cluster, instance, cell and location in um), and rev E's with both patches, the
+table with each spare's use and the net it drives, the gates of ``REV``, the
+changed nets and the list of changed masks.
 
 Results
 -------

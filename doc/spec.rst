@@ -707,3 +707,95 @@ rev C's wires. Nets within 60 ps of the setup limit or 25 ps of the hold limit
 at a load, the worse of SS and FF, keep rev C's wires too. A net that the tie
 route moves and that then lies within those margins, having lost more than
 0.5 ps, gets rev C's wire back.
+
+Rev E: metal revision register
+------------------------------
+
+Rev E adds the read-only register ``REV`` at address 0x03 of every ring node,
+the partition's and the top's (interface document, section Control ring). Its
+bits 3:0 read the level's metal revision, 1 at rev E, and bits 15:4 read zero.
+Rev A to rev D hold no register there and read zero, which stands for
+revision 0, so they stay as released. The change is made with metal and via
+shapes alone on rev D's routed databases, from rev D's spare cells, and sets
+the method of later metal fixes: each later revision rewires every bit of
+``REV`` whose value changes, so revision 2 moves bit 0's term to bit 1.
+
+RTL. The patch of rev E applies to a copy of rev C's patched RTL. The ring
+node takes the revision as a parameter, ``REV``, and each level passes its own
+``METAL_REV`` (1) to it. A write to 0x03 matches no setting and is ignored, as
+at any read-only address.
+
+Insertion point. Synthesis keeps registers, not combinational nets, so rev
+D's netlists hold no ``read_word`` net. The term enters at the D side of
+``u_ring.ring_out[0]``, the register that sends bit 0 of byte 2 of a read
+frame. ``address`` holds between frames, so the term carries every condition
+of the RTL's byte-2 read arm and of the register's clear: the node selected,
+byte 2 of a read frame with no ``ring_in_sof``, no byte-1 acknowledge, no ring
+reset and no dropped frame. Without them a frame to another hop right after a
+read of 0x03 would leave with bit 0 of its hop count forced to 1, and a read as
+the ring reset acts would send 1 where the interface requires 0. Each level
+taps rev D nets that already hold these conditions:
+
+==========================  ======================================  ======================================
+condition                   ``ulc_pol``                             ``ulc_top``
+==========================  ======================================  ======================================
+read select of byte 2       ``_23323_`` (low), no clear             ``_17692_`` (low), with the clear and
+                                                                    byte 1
+no sof, no byte-1 select    ``_23327_``                             in ``_17692_``
+address bits 1:0 both 1     ``_03965_``, ``_03964_`` (flops' QN)    ``_17496_``, ``_17632_``
+address bits 5:2 all 0      ``_22103_``                             ``_04854_`` to ``_04857_`` (QN)
+outgoing bit 0              ``_23339_``, low active, into           ``_17705_``, low active, with the
+                            ``_41024_`` (NOR2), which clears it     clear, inverted by ``_43229_`` onto D
+pin that moves              ``_41024_`` input B                     ``u_ring.ring_out[0]`` input D
+==========================  ======================================  ======================================
+
+In the partition the term enters ahead of the NOR2 that applies the clear, so
+it needs no clear of its own. At the top the flop's D pin moves to the new
+gate, and ``_43229_`` is left without a load. Each level's gates, from the
+nearest cluster that holds the kind (the partition's ring node lies beside
+cluster x3y1, the top's beside x11y1):
+
+==================  =====  =======================  ==========================================
+level, gate         kind   spare                    function
+==================  =====  =======================  ==========================================
+pol address_low     NOR2   ``spare_x3y1_nor2_1``    address bits 1:0 both 1
+pol address_n       NAND2  ``spare_x3y1_nand2_1``   not address 0x03
+pol read_rev        NOR2   ``spare_x3y1_nor2_0``    read of byte 2 at 0x03
+pol byte_high       INV    ``spare_x3y1_inv_1``     outgoing bit 0
+pol byte_rev_n      AOI22  ``spare_x3y1_aoi22_0``   outgoing bit 0 or the term, low active
+top address_low_n   NAND2  ``spare_x11y1_nand2_0``  not address bits 1:0 both 1
+top address_middle  NAND2  ``spare_x11y1_nand2_1``  address bit 2 or 3
+top address_top     NAND2  ``spare_x10y1_nand2_0``  address bit 4 or 5
+top read_low        NOR2   ``spare_x11y1_nor2_0``   qualified read of byte 2, bits 1:0 both 1
+top address_zero    NOR2   ``spare_x11y1_nor2_1``   address bits 5:2 all 0
+top read_rev_n      AOI22  ``spare_x11y1_aoi22_0``  not the term (inputs paired, a NAND2)
+top byte_rev        OAI22  ``spare_x11y1_oai22_0``  outgoing bit 0 or the term (inputs paired)
+==================  =====  =======================  ==========================================
+
+The AOI22 and OAI22 serve as NAND2s with their inputs paired, so a cluster
+keeps some of its NAND2s. Any spare may be used. The stage takes the nearest
+free spare of each kind to the changed pin, and between two at the same
+distance one whose cluster keeps another of its kind. A spare counts as used
+when its output net has a load, never by name, and keeps its ``spare_`` name,
+since a new name would count as a cell removed and another added.
+
+Layout. No cell is added, removed, resized or moved, fillers, decaps and taps
+included. Only the changed nets are routed: the spares' tie nets, which lose
+the inputs that the gates take (so no stub of tie wire is left), the tapped
+nets, which gain a load, the net that loses the moved pin, and the gates' own
+nets. Every other net keeps rev D's wire, held as special wiring during the
+route. The route takes the lowest top layer that routes clean, starting at M3.
+The metal and via layers on which any shape changed are the masks of the metal
+revision.
+
+Lattice after the change. Every site stays within 25 um of a cluster, as at
+rev D, and within 50 um (two pitches) of a free spare of each kind. The check
+gives each kind's figure against rev D's, so a later revision sees what is
+left.
+
+Timing. The read path is in ``ring_clk`` at 10 ns. The held wiring keeps every
+``clk`` net as rev D has it, so each SRAM's and port register's clock arrival
+stays within 1 ps of rev D's at SS and FF. ``ring_out`` comes from a port
+register, so no Liberty arc passes the new gates. The partition's views are
+still written again from the rev E database, since the top is timed with views
+of the database that it is delivered with, and compared with rev D's.

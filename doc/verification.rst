@@ -932,3 +932,49 @@ without an SRAM. ``tests/test_spare_lattice.py``, ``test_decap_count.py`` and
 ``test_revd_arrivals.py``, in CI, hold the three scripts to small hand-written
 cases, each with its bad ones, and ``make scan-flush-revd-rejects-bad`` runs
 the scan count on rev D's netlists with nothing left out, which must fail.
+
+Rev E
+~~~~~
+
+Rev E's layouts are checked by rev D's scripts on the folders of
+``build/flow_reve``, with results under ``build/checks_reve``. A spare that
+rev E uses is a gate like any other, so the leave-out lists of the proofs, the
+scan check and the four-state check come from each level's spare-cell table
+(``spares_unused.txt``) and name the unused spares and their tie cells, by
+exact name, one level at a time. ``scripts/spare_table.py`` marks a spare used
+when its output net has a load that is a cell outside the spares, a port or an
+input of another used spare, and a tie cell stays while its net reaches a used
+spare. A name in a list that is no instance of the netlist fails, as does a
+list that names nothing.
+
+======================================  ==========================  ====================================================
+target                                  rev D's target              inputs
+======================================  ==========================  ====================================================
+``flat-timing-reve``                    ``flat-timing-revd``        netlists and SPEF in ``build/flow_reve``, compared
+                                                                    with ``build/signoff/ulc_top_reve/report.json``
+``port-clocks-reve``                    ``port-clocks-revd``        netlists and SPEF in ``build/flow_reve``
+``scan-flush-reve``                     ``scan-flush-revd``         ``final.v`` in ``build/flow_reve``, unused spares of
+                                                                    each level's table left out
+``x-check-netlist-reve``                ``x-check-netlist-revd``    as ``scan-flush-reve``
+``vt-share-reve``                       ``vt-share-revd``           ``final.v`` in ``build/flow_reve``, against 32%
+``ir-split-reve``                       ``ir-split-revd``           ``build/signoff/ulc_pol_reve`` and ``ulc_top_reve``
+``reve-arrivals-pol``, ``-top``         ``revd-arrivals-pol``       arrival tables of rev D's and rev E's final
+                                                                    databases, within 1 ps
+``spare-lattice-reve-pol``, ``-top``    ``spare-lattice-pol``       ``final.def`` of each level, with the nets, against
+                                                                    rev D's ``final.def``
+``decap-count-reve-pol``, ``-top``      ``decap-count-pol``         ``final.def`` against rev D's stage count
+``equiv-reve-pol``, ``-top``            ``equiv-revd-pol``          netlist without its unused spares against the rev E
+                                                                    patched RTL
+======================================  ==========================  ====================================================
+
+With ``--free-kinds``, ``scripts/spare_lattice.py`` keeps rev D's rule, in
+which a used spare still counts as a cell of its cluster because no cell
+moves, and reads the nets as well: for each kind with an input pin it measures
+the Manhattan distance from every site of the region to the nearest free spare
+of that kind and fails above 50 um. It prints each kind's figure beside rev
+D's. ``make spare-lattice-reve-rejects-bad`` uses up every NAND2 spare within
+45 um of the partition's ring node in a copy of its DEF
+(``tests/use_spares.py``, each spare's output taking a data input of the
+nearest logic cell) and must fail. ``tests/test_spare_table.py``, in CI, holds
+the table to small hand-written cases with their bad ones, and
+``tests/test_spare_lattice.py`` holds the rev E mode to its own.
