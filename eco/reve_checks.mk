@@ -43,3 +43,14 @@ spare-lattice-reve-rejects-bad: $(REVE_POL)/6_final.odb
 	@grep -q "^SPARE LATTICE FAIL" $(REVE_CHECKS_DIR)/lattice_bad/run.log || (cat $(REVE_CHECKS_DIR)/lattice_bad/run.log; exit 1)
 	@grep -h "nand\|NAND" $(REVE_CHECKS_DIR)/lattice_bad/run.log | head -3
 	@echo "the partition with its NAND2 spares used up around the ring node was refused"
+
+# each level's views written again from rev E's database, against rev D's: the LEF equal, the Liberty of the same
+# cells and arcs, with the changed figures listed
+.PHONY: reve-views-pol reve-views-top
+reve-views-pol: $(REVE_POL)/views/ulc_pol.lef
+reve-views-top: $(REVE_TOP)/views/ulc_top.lef
+reve-views-pol reve-views-top:
+	@mkdir -p $(REVE_CHECKS_DIR)
+	@level=$(if $(findstring pol,$@),ulc_pol,ulc_top); \
+	$(PYTHON) scripts/compare_views.py --old $(REVD_OUT)/$$level/views --new $(REVE_OUT)/$$level/views --level $$level \
+	    > $(REVE_CHECKS_DIR)/views_$$level.txt; status=$$?; cat $(REVE_CHECKS_DIR)/views_$$level.txt; exit $$status
