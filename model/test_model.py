@@ -264,6 +264,19 @@ def test_k_changes_at_slot_boundary_only():
     assert partition.k == 10
 
 
+def test_metal_revision_at_address_3():
+    assert m.PartitionModel().register(0x03) == 0
+    assert m.PartitionModel(metal_revision=1).register(0x03) == 1
+    top = m.TopModel()
+    assert [top.register(0x03, hop) for hop in range(5)] == [0] * 5
+    top = m.TopModel(metal_revision=1, partition_revision=2)
+    assert [top.register(0x03, hop) for hop in range(5)] == [1, 2, 2, 2, 2]
+    partition = m.PartitionModel(metal_revision=1)
+    partition.ring_write(k=7, p0=0x1234)
+    partition.reset()
+    assert partition.register(0x03) == 1 and partition.register(0x04) == 0
+
+
 # top stream
 
 def test_alignment_drop_at_subframe_wrap():

@@ -282,8 +282,9 @@ def earlier(tag, other):
 
 
 class PartitionModel:
-    def __init__(self, n_cmul=2):
+    def __init__(self, n_cmul=2, metal_revision=0):
         self.track_period = 3 if n_cmul == 2 else 2
+        self.metal_revision = metal_revision
         self.k_register = 5
         self.p0_register = 0x8000
         self.log = None
@@ -312,7 +313,7 @@ class PartitionModel:
 
     def register(self, address):
         values = {0x00: ID_POL, 0x01: self.k_register, 0x02: self.p0_register,
-                  0x08: self.tag_errors, 0x09: 1}
+                  0x03: self.metal_revision, 0x08: self.tag_errors, 0x09: 1}
         return values.get(address, 0)
 
     def snapshot(self, sym, sb, x):
@@ -437,9 +438,10 @@ class GroupModel:
 
 
 class TopModel:
-    def __init__(self, n_cmul=2):
-        self.partitions = [PartitionModel(n_cmul) for _ in range(4)]
+    def __init__(self, n_cmul=2, metal_revision=0, partition_revision=0):
+        self.partitions = [PartitionModel(n_cmul, partition_revision) for _ in range(4)]
         self.groups = [GroupModel(), GroupModel()]
+        self.metal_revision = metal_revision
         self.rho_register = 3277
 
     def ring_write(self, k=None, rho=None, p0=None):
@@ -459,8 +461,8 @@ class TopModel:
     def register(self, address, hop=0):
         if hop:
             return self.partitions[4 - hop].register(address)
-        values = {0x00: ID_TOP, 0x01: self.rho_register, 0x08: self.groups[0].mismatch,
-                  0x09: self.groups[1].mismatch, 0x0A: 1}
+        values = {0x00: ID_TOP, 0x01: self.rho_register, 0x03: self.metal_revision,
+                  0x08: self.groups[0].mismatch, 0x09: self.groups[1].mismatch, 0x0A: 1}
         return values.get(address, 0)
 
     def snapshot(self, stream, sym, sb, x):

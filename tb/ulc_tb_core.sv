@@ -476,8 +476,10 @@ module ulc_tb_core (
       expect_register(hop, ADDRESS_P0, ring_p0[hop], 16'hFFFF, 0);
       expect_register(hop, ADDRESS_TAGERR, 16'h0000, 16'hFFFF, 1);
       expect_register(hop, ADDRESS_POL_STATUS, 16'h0000, 16'h0001, 1);
+      expect_register(hop, ADDRESS_REV, METAL_REVISION, 16'hFFFF, 0);
     end
     if (top) begin
+      expect_register(0, ADDRESS_REV, METAL_REVISION, 16'hFFFF, 0);
       expect_register(0, ADDRESS_RHO, ring_rho, 16'hFFFF, 0);
       expect_register(0, ADDRESS_MISMATCH0, 16'h0000, 16'hFFFF, 1);
       expect_register(0, ADDRESS_MISMATCH1, 16'h0000, 16'hFFFF, 1);
@@ -528,10 +530,12 @@ module ulc_tb_core (
       expect_register(partition_hop[p], ADDRESS_ID, ID_POL, 16'hFFFF, 0);
       expect_register(partition_hop[p], ADDRESS_KEXP, ring_kexp[partition_hop[p]], 16'hFFFF, 0);
       expect_register(partition_hop[p], ADDRESS_P0, ring_p0[partition_hop[p]], 16'hFFFF, 0);
+      expect_register(partition_hop[p], ADDRESS_REV, METAL_REVISION, 16'hFFFF, 0);
     end
     if (top) begin
       expect_register(0, ADDRESS_ID, ID_TOP, 16'hFFFF, 0);
       expect_register(0, ADDRESS_RHO, ring_rho, 16'hFFFF, 0);
+      expect_register(0, ADDRESS_REV, METAL_REVISION, 16'hFFFF, 0);
     end
   endtask
 

@@ -5,6 +5,7 @@ package ulc_tb_pkg;
   localparam logic [5:0] ADDRESS_KEXP = 6'h01;
   localparam logic [5:0] ADDRESS_RHO = 6'h01;
   localparam logic [5:0] ADDRESS_P0 = 6'h02;
+  localparam logic [5:0] ADDRESS_REV = 6'h03;
   localparam logic [5:0] ADDRESS_TAGERR = 6'h08;
   localparam logic [5:0] ADDRESS_POL_STATUS = 6'h09;
   localparam logic [5:0] ADDRESS_MISMATCH0 = 6'h08;
@@ -16,6 +17,9 @@ package ulc_tb_pkg;
   localparam logic [15:0] RESET_KEXP = 16'd5;
   localparam logic [15:0] RESET_P0 = 16'h8000;
   localparam logic [15:0] RESET_RHO = 16'd3277;
+
+  // metal revision of every node; address 0x03 holds no register on the base layers and reads 0
+  localparam logic [15:0] METAL_REVISION = 16'h0000;
 
   int errors = 0;
 

@@ -15,6 +15,7 @@ module ulc_tb_ring (
   int nodes = 1;
   int latency = 1;
   real period = 10.0;
+  bit running = 0;
   bit busy = 0;
   longint cycle = 0;
   int frames_sent = 0;
@@ -48,6 +49,7 @@ module ulc_tb_ring (
 
   task automatic set_period(real period_ns);
     period = period_ns;
+    running = 1;
   endtask
 
   // drive
@@ -72,8 +74,10 @@ module ulc_tb_ring (
   always @(posedge ring_clk)
     cycle = cycle + 1;
 
-  // sampled a quarter period after the falling edge, for the rising edge that follows
-  always @(negedge ring_clk) begin
+  // sampled a quarter period after the falling edge, for the rising edge that follows. a
+  // four-state simulator sees ring_clk fall from X at time 0, and a sample taken then would
+  // wait out the default period and miss the first reset edges of a fast ring_clk.
+  always @(negedge ring_clk iff running) begin
     #(period / 4.0);
     if (ring_rst_n === 1'b0) begin
       reset_edges = reset_edges + 1;
@@ -115,7 +119,7 @@ module ulc_tb_ring (
   // ring_out must not follow ring_in within a cycle
   logic [8:0] settled_out;
   logic settled_reset;
-  always @(posedge ring_clk) begin
+  always @(posedge ring_clk iff running) begin
     if (armed && ring_rst_n === 1'b1) begin
       #(period / 8.0);
       settled_out = {ring_out_sof, ring_out};
