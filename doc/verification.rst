@@ -332,7 +332,9 @@ without a gap, a write cut short by a new frame,
 a frame of one byte before a write cut at its
 third byte, writes past the last node and to
 every address one bit from a setting, with
-every setting of every node read back
+every setting of every node read back, and
+``REV`` (0x03) of every node read against the
+revision, 0 on the base layers
 settings read back during ``rst_n``                the ring keeps running in a core reset
 steady-state rate with ``+throughput``: at most    throughput
 18.0 ``clk`` cycles an output (the slower group)
@@ -935,6 +937,31 @@ the scan count on rev D's netlists with nothing left out, which must fail.
 
 Rev E
 ~~~~~
+
+The benches are no longer locked and gained checks without losing any. The
+released benches read ``REV`` at 0x03 of every node and expect 0, the value
+of rev A to rev D, whose RTL has no register there. ``eco/reve_bench.patch``
+sets the expected revision to 1 (one constant, ``METAL_REVISION``) and adds
+a test to the runs with ``+registers`` (the partition's ``ring_writes`` and
+the top's ``ring_mid``):
+
+- writes of 0xFFFF and 0x0000 to 0x03 at every node, after which every
+  register and every address one bit from 0x03 reads back unchanged,
+- a read of 0x03 followed with no gap by a read at every other hop (0 to the
+  last node plus two, and 255), and the same with the first frame cut to one,
+  two or three bytes, checking hop count, acknowledge, length, return cycle
+  and data,
+- ``ring_rst_n`` swept across a read of 0x03, byte by byte on the partition
+  and at each node's own data byte and six more offsets at the top:
+  ``ring_out`` carries the answer until the reset acts and 0 after it.
+
+The released benches fail on rev E's RTL (0x03 reads 0001) and the rev E
+benches on rev C's (0x03 reads 0000). Copies of the ring node with a faulty
+``REV`` term were caught at both levels for a term with the decode alone, one
+that ignores a new start of frame and a write to 0x03 that reaches ``KEXP``.
+A term without the ring-reset clear was caught by the partition's bench only:
+at the top the next node is in reset too and clears the byte, so the top's
+term rests on the proof against the patched RTL.
 
 Rev E's layouts are checked by rev D's scripts on the folders of
 ``build/flow_reve``, with results under ``build/checks_reve``. A spare that

@@ -164,3 +164,69 @@ Coverage over all runs: partition lines 99.6% and branches 99.1%, top 100%
 and 99.8%, with no exclusion. The two partition gaps are the saturation of
 ``TAGERR`` (65,535 bad tags, about 1.2 M cycles) and the underflow clamp of P,
 which no case reaches.
+
+Rev C's survivor at ``ulc_pol_track.sv:268``
+--------------------------------------------
+
+Rev C's patched RTL gives a draw of its own. Four of its five survivors are
+rev A's (22, 23, 26 and 30 above). The fifth, number 33, reads in
+``mutants.csv`` as ``bit 0 of the value after 's_q_next = 5'(bit_index -
+14);' stuck at 1 ... (Yosys's $mux, pin A, bit 0 of 3)``. In the mutated
+netlist that pin is the "else" input of the mux for ``bit_index`` 18, so the
+shift becomes ``q_full[18] ? 4 : {prev[2:1], prev[0] | 1}``: bit 0 is forced
+only on the value carried up from bits 15 to 17, and only when bits 31 to 18
+of ``|y|^2`` are all zero. The reading written at release 1.1, that every leading
+one at an even offset moves q16, was wrong. That mutation would have been
+caught by four released runs, as the model showed.
+
+======================  ===============  ===============  ===================
+``q_full``              ``s_q``, RTL     ``s_q``, mutant  ``q16``, mutant
+======================  ===============  ===============  ===================
+below 2^15              0                1                ``q_full >> 1``
+2^15 to 2^16 - 1        1                1                unchanged
+2^16 to 2^17 - 1        2                3                ``q_full >> 3``
+2^17 and above          3 or more        unchanged        unchanged
+======================  ===============  ===============  ===================
+
+Why nothing after it changes, with ``N_CMUL`` = 2 and cycles of the update
+window as above:
+
+- ``|y|^2`` below 2^18 holds ``s_y`` at 0, since any ``s_y`` above 0 leaves a
+  part of Y16 of at least 2^14, and ``|y|^2`` would be at least 2^28.
+- The scale of U is then ``E + s_q - 67``, at most 31 + 3 - 67 = -33, so
+  ``u_left`` is 0 and ``u_right_shift`` is clamped to 27 with and without
+  the change.
+- T = Pm x Q16 is at most 4,095 x 32,767, below 2^27, so U = T >> 27 is 0 in
+  both, and the reciprocal's input, R, C, Z, P', W' and the beams are the
+  same.
+
+``s_q`` and ``q16`` change at the end of cycle 11 and ``u_left_shift`` in
+cycle 12, which is unused while ``u_left`` is 0. The T product of multiplier
+slot 1 changes on ``u_track.products`` in cycle 15, which ``ulc_pol_beam``
+reads only in beam cycles that the tracker never claims, and ``w_new``
+changes in cycle 15 while ``w_write`` is low. No port of ``ulc_pol`` changes.
+
+The mutation was applied by hand to a copy of the patched RTL and compared
+with an unchanged copy as above, over the 12 partition runs of release 1.3's
+benches (340,157 ``clk`` sample points and about 102,600 falling ``ring_clk``
+edges a start):
+
+=============================  ==================  =========  =========  =================  ============================================
+start                          outputs differing   ``s_q``    ``q16``    T on ``products``   ``u``, ``qm``, ``r``, ``p_new``, ``w_new``
+=============================  ==================  =========  =========  =================  ============================================
+zeros (Verilator)              0                   21,199     0          0                  0
+all ones (Verilator)           0                   27,705     6,495      0                  0
+random (Verilator)             0                   23,539     235        0                  0
+four states (simulator)        0                   27,716     0          0                  0
+=============================  ==================  =========  =========  =================  ============================================
+
+The ``q16`` counts from all ones and from a random start all lie before each
+run's first update, in the power-up state. The released runs reach the changed
+range only with ``|y|^2`` = 0. A stimulus written for this comparison, and not
+kept as a case, steered 16 updates onto ``|y|^2`` = 1, 25, 49, 10,001, 32,761,
+65,540, 66,625 and 92,209 at E = 31 with M = 2,047 and at E = 16: ``q16``
+differed in 864 samples and the T product in 16, all in cycle 15, and ``u``,
+``qm``, ``r``, ``p_new`` and every output stayed the same in both simulators.
+No output changes, so no case can catch number 33, and it stays a survivor,
+listed with rev A's four. The benches of release 1.3 gained the reads of
+address 0x03 and rev E's cases, and lost no check.
