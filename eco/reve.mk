@@ -147,8 +147,8 @@ endef
 $(foreach level,ulc_pol ulc_top,$(eval $(call reve_view_rules,$(level))))
 
 .PHONY: reve-pol reve-top
-reve-pol: $(REVE_SYNTH)/ulc_pol/netlist.v $(REVE_POL)/final.gds $(REVE_POL)/views/ulc_pol.lef $(REVE_POL)/reports/spare_cells.tsv
-reve-top: $(REVE_SYNTH)/ulc_top/netlist.v $(REVE_TOP)/final.gds $(REVE_TOP)/views/ulc_top.lef $(REVE_TOP)/reports/spare_cells.tsv
+reve-pol: $(REVE_TB)/ulc_pol_tb.sv $(REVE_SYNTH)/ulc_pol/netlist.v $(REVE_POL)/final.gds $(REVE_POL)/views/ulc_pol.lef $(REVE_POL)/reports/spare_cells.tsv
+reve-top: $(REVE_TB)/ulc_pol_tb.sv $(REVE_SYNTH)/ulc_top/netlist.v $(REVE_TOP)/final.gds $(REVE_TOP)/views/ulc_top.lef $(REVE_TOP)/reports/spare_cells.tsv
 
 # pictures of the layout with the spare clusters in black
 $(REVE_OUT)/%/layout.png: $(REVE_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.py
