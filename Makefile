@@ -19,15 +19,19 @@ include flow/handoff.mk
 
 help:
 	@echo "make ci            checks that every landing runs (about 15 minutes)"
-	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds and the rev C clock-gate ECO,"
-	@echo "                   sign-off of all six configurations, the own checks and the hand-off packages (about 75 minutes)"
+	@echo "make signoff       rev A of both levels from RTL to GDS, the rev B ECO rounds, the rev C clock-gate ECO, the rev D"
+	@echo "                   spare-cell stage and the rev E metal-only stage, sign-off of all ten configurations, the own"
+	@echo "                   checks and the hand-off packages"
 	@echo "make place-pol     partition through global placement; place-top for the top"
 	@echo "make bench         both testbenches in both simulators"
 	@echo "make cases         regenerate the case files from the model"
 	@echo "make revb-pol      rev B round of the partition on rev A's routed database; revb-top for the top"
 	@echo "make revc-pol      rev C clock-gate ECO of the partition on rev B's routed database; revc-top for the top"
 	@echo "make rtl-revc      the rev C patch applied to a copy of the frozen RTL in build/rtl_revc"
-	@echo "make handoff       hand-off packages of the three revisions from the last make signoff (handoff-reva, -revb, -revc)"
+	@echo "make revd-pol      rev D spare-cell stage of the partition on rev C's routed database; revd-top for the top"
+	@echo "make rtl-reve      the rev E patch applied to a copy of rev C's patched RTL in build/rtl_reve; tb-reve for the benches"
+	@echo "make reve-pol      rev E metal-only stage of the partition on rev D's routed database; reve-top for the top"
+	@echo "make handoff       hand-off packages of the five revisions from the last make signoff (handoff-reva to -reve)"
 
 ci:
 	NUM_THREADS=$(NUM_THREADS) scripts/ci.sh
