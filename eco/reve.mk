@@ -154,3 +154,16 @@ reve-top: $(REVE_TB)/ulc_pol_tb.sv $(REVE_SYNTH)/ulc_top/netlist.v $(REVE_TOP)/f
 $(REVE_OUT)/%/layout.png: $(REVE_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.py
 	@echo picture of rev E $*
 	$(call picture,$*,whole,picture.log)
+
+# the change's wires by layer over the cells around it, the spares in use in black
+REVE_PICTURE_LEFS_ulc_pol = $(MACRO_LEFS_ulc_pol)
+REVE_PICTURE_LEFS_ulc_top = $(LEF_DIR)/fakeram7_128x64.lef $(REVE_POL)/views/ulc_pol.lef
+$(REVE_OUT)/%/change.png: $(REVE_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture_change.py
+	@echo picture of the rev E change of $*
+	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture_change.py --def $(@D)/final.def \
+	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(REVE_PICTURE_LEFS_$*) --nets $(@D)/reports/changed_nets.txt \
+	    --gates $(@D)/reports/rev_gates.txt --out $@ > $(@D)/picture_change.log 2>&1 || (cat $(@D)/picture_change.log; exit 1)
+	@cat $(@D)/picture_change.log
+
+.PHONY: picture-reve
+picture-reve: $(REVE_POL)/change.png $(REVE_TOP)/change.png
