@@ -12,18 +12,18 @@ section Hand-off views, and these notes give what the chip needs beyond them.
 Ports, handshakes, registers and resets are defined in the interface
 specification, which is cited here rather than repeated.
 
-Figures come from the ``make signoff`` run of release 1.2 on a clean
-checkout: the sign-off of both levels at the four revisions and the flat
+Figures come from the ``make signoff`` run of release 1.3 on a clean
+checkout: the sign-off of both levels at the five revisions and the flat
 timing, port-clock, IR split, scan flush, lattice and decap checks that it
-runs. Rev A's, rev B's and rev C's figures are those of release 1.0 and 1.1,
-which that run gave again.
+runs. Rev A's to rev D's figures are those of releases 1.0 to 1.2, which that
+run gave again.
 Positions are in um from the lower left corner of the top's die, with the top
 in R0.
 
 Revisions
 ---------
 
-Four revisions are delivered, each with its own hand-off package. Rev A runs
+Five revisions are delivered, each with its own hand-off package. Rev A runs
 ``clk`` at 983.04 MHz (1.01725 ns). Rev B runs it at 1,031.25 MHz, the
 fronthaul's 25.78125 Gb/s line clock divided by 25, with a period of 969.69 ps.
 Rev B was reached by one timing ECO round at each level on rev A's routed
@@ -33,33 +33,38 @@ rev B's routed databases (the specification, section Rev C: SRAM clock
 gating). Rev D is rev C with clusters of spare cells and decap fill, a stage on
 rev C's routed databases that moves no rev C cell (the specification, section
 Rev D: spare cells and decap fill), and is the base for tapeout of the
-line-clock part. The outline, pins and their order, macros, power grid and the
-clock tree outside the 14 SRAM branches are the same in all four, so the
-outline, pin, reset, ring and scan data below hold for every revision.
+line-clock part. Rev E is rev D with the register ``REV`` at address 0x03 of
+every ring node, built from rev D's spares by a metal-only ECO: its base
+layers are rev D's, and only metal and via shapes change (the specification,
+section Rev E: metal revision register). The outline, pins and their order,
+macros, power grid and the clock tree outside the 14 SRAM branches are the
+same in all five, so the outline, pin, reset, ring and scan data below hold
+for every revision.
 
-==============================  =====================  =====================  =====================  ======================
-item                            rev A                  rev B                  rev C                  rev D
-==============================  =====================  =====================  =====================  ======================
-``clk`` period in ``func``      1017.25 ps             969.69 ps              969.69 ps              969.69 ps
-port budgets on ``clk``         406.9 ps in,           387.9 ps in,           as rev B               as rev B
+==============================  =====================  =====================  =====================  ======================  =====================
+item                            rev A                  rev B                  rev C                  rev D                   rev E
+==============================  =====================  =====================  =====================  ======================  =====================
+``clk`` period in ``func``      1017.25 ps             969.69 ps              969.69 ps              969.69 ps               969.69 ps
+port budgets on ``clk``         406.9 ps in,           387.9 ps in,           as rev B               as rev B                as rev B
                                 457.8 ps out           436.4 ps out
-partition cells, routed         25,223                 25,229 (6 buffers      25,231 (2 buffers      25,530 (299 spare
-                                                       added, 33 cells        replaced by gates, 2   and tie cells added)
-                                                       resized)               ties added)
-top's own cells, routed         39,832                 39,834 (2 added, 19    39,842 (6 buffers      40,336 (494 spare
-                                                       resized, 1 moved)      replaced by gates, 6   and tie cells added)
-                                                                              ties and 2 enable
+partition cells, routed         25,223                 25,229 (6 buffers      25,231 (2 buffers      25,530 (299 spare       25,530 (5 spares
+                                                       added, 33 cells        replaced by gates, 2   and tie cells added)    rewired, no cell
+                                                       resized)               ties added)                                    added or moved)
+top's own cells, routed         39,832                 39,834 (2 added, 19    39,842 (6 buffers      40,336 (494 spare       40,336 (7 spares
+                                                       resized, 1 moved)      replaced by gates, 6   and tie cells added)    rewired, no cell
+                                                                              ties and 2 enable                              added or moved)
                                                                               buffers added)
-SRAM clocks                     free-running           free-running           gated by ``ce``        as rev C
-spare clusters                  none                   none                   none                   23 a partition, 38 in
-                                                                                                     the top's band
-decap cells, area               none                   none                   none                   23,255 and 5,162 um2
+SRAM clocks                     free-running           free-running           gated by ``ce``        as rev C                as rev C
+spare clusters                  none                   none                   none                   23 a partition, 38 in   as rev D, 5 and 7
+                                                                                                     the top's band          spares in use
+decap cells, area               none                   none                   none                   23,255 and 5,162 um2    as rev D
                                                                                                      a partition, 34,591
                                                                                                      and 7,668 um2 at the
                                                                                                      top
-power, TT workload              15.5 and 91.5 mW       16.0 and 94.8 mW       10.5 and 55.9 mW       10.5 and 55.9 mW
-GDS, netlist, SPEF, Liberty     rev A's                rev B's                rev C's                rev D's
-==============================  =====================  =====================  =====================  ======================
+power, TT workload              15.5 and 91.5 mW       16.0 and 94.8 mW       10.5 and 55.9 mW       10.5 and 55.9 mW        10.5 and 55.9 mW
+``REV`` (0x03) reads            0x0000                 0x0000                 0x0000                 0x0000                  0x0001
+GDS, netlist, SPEF, Liberty     rev A's                rev B's                rev C's                rev D's                 rev E's
+==============================  =====================  =====================  =====================  ======================  =====================
 
 The power row gives the partition and the whole top, partitions included. A
 chip built for one revision can take another's views without a change of
@@ -198,25 +203,25 @@ The static analysis of each level holds every supply pin shape at the ideal
 supply of 0.7 V, with the power of the workload run at TT. That power is
 15.5 mW for each partition and 91.5 mW for the whole top, partitions
 included, at rev A, 16.0 mW and 94.8 mW at rev B, and 10.5 mW and 55.9 mW at
-rev C and rev D, whose gated SRAMs draw their clock energy only in the cycles
+rev C, rev D and rev E, whose gated SRAMs draw their clock energy only in the cycles
 with ``ce`` high. The SRAM power in it is what the typical Liberty view and the
 configured 2.0 mW for each ``fakeram7_64x256`` and 1.0 mW for each
 ``fakeram7_128x64`` give. Because the drops of the levels add, the
 specification's limit of 3% per rail is shared as 1.5% for the partition and
 1.5% for the top. Percentages are of 0.7 V.
 
-=========================================  ====  =====  ===================  ===================  ===================  ===================
-figure                                     rail  limit  rev A                rev B                rev C                rev D
-=========================================  ====  =====  ===================  ===================  ===================  ===================
-partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)      0.22% (1.54 mV)      0.22% (1.55 mV)
-partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)      0.22% (1.54 mV)      0.22% (1.56 mV)
-top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)      0.47% (3.27 mV)      0.47% (3.27 mV)
-top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)      0.48% (3.36 mV)      0.48% (3.35 mV)
-top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)   0.45% (``u_pol0``)   0.45% (``u_pol0``)
-top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)   0.44% (``u_pol0``)   0.44% (``u_pol0``)
-both levels (IR split)                     VDD   3%     0.92%                0.95%                0.67%                0.67%
-both levels (IR split)                     VSS   3%     0.93%                0.97%                0.66%                0.67%
-=========================================  ====  =====  ===================  ===================  ===================  ===================
+=========================================  ====  =====  ===================  ===================  ===================  ===================  ===================
+figure                                     rail  limit  rev A                rev B                rev C                rev D                rev E
+=========================================  ====  =====  ===================  ===================  ===================  ===================  ===================
+partition, own grid (sign-off)             VDD   1.5%   0.25% (1.77 mV)      0.27% (1.85 mV)      0.22% (1.54 mV)      0.22% (1.55 mV)      0.22% (1.55 mV)
+partition, own grid (sign-off)             VSS   1.5%   0.28% (1.96 mV)      0.29% (2.05 mV)      0.22% (1.54 mV)      0.22% (1.56 mV)      0.22% (1.56 mV)
+top, worst point (sign-off)                VDD   1.5%   0.79% (5.55 mV)      0.82% (5.74 mV)      0.47% (3.27 mV)      0.47% (3.27 mV)      0.47% (3.27 mV)
+top, worst point (sign-off)                VSS   1.5%   0.80% (5.59 mV)      0.83% (5.78 mV)      0.48% (3.36 mV)      0.48% (3.35 mV)      0.48% (3.35 mV)
+top, at the partitions' pins (IR split)    VDD          0.66% (``u_pol0``)   0.69% (``u_pol0``)   0.45% (``u_pol0``)   0.45% (``u_pol0``)   0.45% (``u_pol0``)
+top, at the partitions' pins (IR split)    VSS          0.65% (``u_pol0``)   0.68% (``u_pol0``)   0.44% (``u_pol0``)   0.44% (``u_pol0``)   0.44% (``u_pol0``)
+both levels (IR split)                     VDD   3%     0.92%                0.95%                0.67%                0.67%                0.67%
+both levels (IR split)                     VSS   3%     0.93%                0.97%                0.66%                0.67%                0.67%
+=========================================  ====  =====  ===================  ===================  ===================  ===================  ===================
 
 At rev A and rev B the top's worst points lie at the weight SRAM of group 0
 (``VDD``) and the ``b`` SRAM of group 1 (``VSS``). At rev C, with the SRAMs
@@ -226,7 +231,7 @@ the chip's grid at the top's M7 straps, along them between the M8 crossings,
 and in the V7 vias adds to every figure above, and the specification's limit
 holds at the cells only while that drop stays within what the two levels leave
 unused: 2.08% on ``VDD`` and 2.07% on ``VSS`` at rev A, 2.05% and 2.03% at rev
-B, 2.33% and 2.34% at rev C, 2.33% and 2.33% at rev D. A chip that may carry rev A or rev B must keep to
+B, 2.33% and 2.34% at rev C, 2.33% and 2.33% at rev D and rev E. A chip that may carry rev A or rev B must keep to
 their smaller room.
 
 Clocks
@@ -438,6 +443,22 @@ route moved 31 nets in the partition and 102 at the top, each with more than
 60 ps of setup and 25 ps of hold slack, and none lost more than 1.7 ps (3.7 ps
 at the top) of setup slack at a load.
 
+Rev E takes the first spares. ``REV`` bit 0 of each level's ring node is built
+from five spares of cluster x3y1 in the partition and six of x11y1 and one of
+x10y1 in the top's band (the specification, section Rev E: metal revision
+register). Their inputs left the tie net and their outputs drive the term,
+and the spares keep their ``spare_`` names. ``spare_cells.tsv`` in the rev E
+package marks each spare used or free, with the net it drives and that net's
+loads, and ``rev_gates.tsv`` gives each gate of the term. The lattice check
+reads the nets: after rev E every site lies within 26.2 um of a free spare of
+each kind in the partition (rev D: 25.5 um) and within 30.4 um in the band
+(rev D: 26.4 um), against a limit of 50 um, so a later metal revision finds
+every kind near any place. ``masks.txt`` lists the layers whose shapes rev E
+changed: M1 to M5 and V1 to V4 in the partition and M1 to M4 and V1 to V3 at
+the top, since every changed net is routed anew, while the route keeps to M3
+and below. No cell was added, removed, resized or moved at either level, and
+each SRAM's and port register's clock arrival is within 0.06 ps of rev D's.
+
 Sign-off timing
 ---------------
 
@@ -489,7 +510,7 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the ``make signoff`` run of release 1.2 each
+The design is not signed off. In the ``make signoff`` run of release 1.3 each
 level is SIGNOFF OPEN at every revision: the partition on its mutant score
 alone, the top on its ``levels`` check alone, which stays open while the
 partition is.
@@ -503,6 +524,11 @@ rev C SRAM clock of ``u_group0``'s      5.7 ps after rev B's at SS, against 5 ps
 weight SRAM                             as pending
 rev D decaps                            no Liberty model and no dynamic drop analysis:
                                         benefit and leakage not measured
+rev E ``REV`` term at the top           a missing ring-reset clear would not show in the
+                                        bench; the term rests on the proof against the
+                                        patched RTL
+rev E stage fallbacks                   a higher top layer and another spare after a
+                                        blocked pin were not taken in any run
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed
@@ -511,5 +537,7 @@ change of ``scan_en``, capture          not timed
 The five surviving mutants of the partition change no output by a reading of
 the RTL and in cycle-by-cycle comparisons of every output, but no proof has
 decided them. Rev C's draw from the patched RTL keeps four of them and adds
-one, in the normalizing shift of the tracker, and rev D has rev C's draw. The
-top's own mutant draw passes with 28 of 30 and 17 of 20.
+one, in the normalizing shift of the tracker, which changes the shift only
+where the update's U is 0 with or without it, so no output changes. Rev D
+and rev E have rev C's draw. The top's own mutant draw passes with 28 of 30
+and 17 of 20.

@@ -230,3 +230,23 @@ differed in 864 samples and the T product in 16, all in cycle 15, and ``u``,
 No output changes, so no case can catch number 33, and it stays a survivor,
 listed with rev A's four. The benches of release 1.3 gained the reads of
 address 0x03 and rev E's cases, and lost no check.
+
+The draws of the sign-off command, before and after the benches of release
+1.3 (``signoff run CONFIG --only mutants`` within the whole runs of the
+``make signoff`` of each release):
+
+==============================  ====================  ====================  ==========================
+draw                            release 1.2           release 1.3           survivors, release 1.3
+==============================  ====================  ====================  ==========================
+``ulc_pol`` (rev A and rev B)   25 of 30, 16 of 20    25 of 30, 16 of 20    13, 22, 23, 26, 30
+``ulc_pol_revc`` (rev C)        25 of 30, 16 of 20    25 of 30, 16 of 20    22, 23, 26, 30, 33
+``ulc_pol_revd`` (rev D)        25 of 30, 16 of 20    25 of 30, 16 of 20    as rev C
+``ulc_pol_reve`` (rev E)        --                    25 of 30, 16 of 20    as rev C
+``ulc_top`` (every revision)    28 of 30, 17 of 20    28 of 30, 17 of 20    --
+==============================  ====================  ====================  ==========================
+
+26 of 30 are needed, so every partition draw stays listed as pending and the
+tops' ``levels`` checks stay open behind it. Rev E's draw is rev C's, and
+none of its mutants lies on the ``REV`` term. The rev E
+bench cases were instead seen to fail on copies of the ring node with a
+faulty ``REV`` term (verification document, section Rev E).

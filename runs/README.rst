@@ -46,4 +46,8 @@ run    level and flow            stage         WNS             TNS    hold   ove
 17     top rev D, stage          sign-off      +47.2 (969.69)  0      +10.3  --        0     40,336  OPEN: levels, record
 17     pol rev D, release 1.2    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
 17     top rev D, release 1.2    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
+18     pol rev E, stage          partial       +42.9 (969.69)  0      +9.2   --        0     25,530  bench groups not run
+18     top rev E, stage          partial       +47.2 (969.69)  0      +10.3  --        0     40,336  bench groups not run
+18     pol rev E, release 1.3    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
+18     top rev E, release 1.3    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================
