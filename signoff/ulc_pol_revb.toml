@@ -1,5 +1,7 @@
 include = "signoff/ulc_pol.limits.toml"
 design = "designs/ulc_pol_revb.json"
+# the mutant proofs of a 25,000-cell partition: the slowest that decided took 28 s against 12 s (run record "Mutants")
+patience = 4
 
 # rev A's synthesized netlist is the frozen netlist, and the layout is the last round's
 [files]

@@ -1,5 +1,7 @@
 include = "signoff/ulc_pol.limits.toml"
 design = "designs/ulc_pol_reve.json"
+# the mutant proofs of a 25,000-cell partition: the slowest that decided took 28 s against 12 s (run record "Mutants")
+patience = 4
 
 # the rev E patched RTL's synthesis, and the layout of the metal-only stage on rev D's
 [files]
