@@ -206,7 +206,7 @@ slot 1 changes on ``u_track.products`` in cycle 15, which ``ulc_pol_beam``
 reads only in beam cycles that the tracker never claims, and ``w_new``
 changes in cycle 15 while ``w_write`` is low. No port of ``ulc_pol`` changes.
 
-The mutation was applied by hand to a copy of the patched RTL and compared
+The mutation was applied to a copy of the patched RTL and compared
 with an unchanged copy as above, over the 12 partition runs of release 1.3's
 benches (340,157 ``clk`` sample points and about 102,600 falling ``ring_clk``
 edges a start):
@@ -250,3 +250,151 @@ tops' ``levels`` checks stay open behind it. Rev E's draw is rev C's, and
 none of its mutants lies on the ``REV`` term. The rev E
 bench cases were instead seen to fail on copies of the ring node with a
 faulty ``REV`` term (verification document, section Rev E).
+
+Proofs given more time (release 1.4)
+------------------------------------
+
+This is the fourth attempt on the partition's survivors. The sign-off command's
+help says that ``patience = N`` in a configuration multiplies every tool's
+time-out on a large design. The command replaces a survivor that its proof shows
+to change no output, and sets one aside when all it changes is a RAM's idle
+pins or reads that no output uses. For each survivor it runs two proofs in
+``mutants/proofs``:
+
+- ``proofN``: the miter of the mutant against the design, with ABC's
+  ``dprove`` under ``prlimit --cpu=20``;
+- ``spreadN``: the RAM-pin proof, with ABC's ``pdr`` under ``prlimit --cpu=12``.
+
+**Trials.** ``signoff run CONFIG --only mutants`` was run on ``ulc_pol`` with
+``patience`` at 10, 100 and 4, and on ``ulc_pol_revc`` at 10. Every one of
+them wrote the same limits into its ``.log.cmd`` files as the release 1.3 run
+at no patience: 53 proofs at ``--cpu=20`` and 15 RAM-pin proofs at
+``--cpu=12``. The verdicts were the same, 25 of 30 and 16 of 20. At version
+1.6d, ``patience`` is accepted (a string is refused as "must be a number"),
+but it does not reach the mutant proofs. No value can give them more time, so
+the pending rows of the five partition configurations start with "tool:".
+
+**Proof logs at the command's limits** (``--only mutants`` at patience 4, rev A's draw):
+
+=======  ================================================================  ==========================================
+mutant   ``proofN.log``, last line                                          ``spreadN.log`` when stopped
+=======  ================================================================  ==========================================
+13       ``Reached limit on the number of timeframes (8).``                 frame 38 at 10.5 s, no result
+22       ``Reached limit on the number of timeframes (8).``                 frame 52 at 4.5 s, no result
+23       ``Output 0 of miter "proof_proof_miter" was asserted in frame 84.``  frame 45 at 5.2 s, no result
+26       ``SATISFIABLE    Time =     0.00 sec``                             frame 45 at 10.4 s, no result
+30       ``Reached limit on the number of timeframes (8).``                 frame 23 at 6.0 s, no result
+=======  ================================================================  ==========================================
+
+After its bounded check, ``dprove`` prints nothing until the CPU limit stops
+it. The RAM-pin proofs were still adding frames when they were stopped. So
+these logs could not tell whether more time would help.
+
+**The same commands outside the sign-off.** The models that the command writes
+(``proofN.blif``, ``spreadN.blif`` and ``proof.aig``) are removed when the check
+ends. They were copied while trial runs of the committed configurations ran,
+and the commands of the ``.log.cmd`` files were run on the copies outside the
+sign-off. Only the CPU limit was raised, to 1,800 s, and each run was timed by
+``/usr/bin/time -v``. These runs are diagnostics. They are not a sign-off
+verdict, and no figure of the command was changed by them.
+
+=============  =======================================  ==============  ===============================================  ==============
+draw, mutant   ``proofN`` verdict                       CPU, memory     ``spreadN``, first model                          CPU, memory
+=============  =======================================  ==============  ===============================================  ==============
+rev A, 13      ``Networks are UNDECIDED.``              708 s, 272 MB   ``Property proved.``                              14.5 s, 248 MB
+rev A, 22      ``Networks are equivalent.``             25.1 s, 100 MB  trace in frame 254                               48.5 s, 216 MB
+rev A, 23      difference in frame 84                   21.0 s, 122 MB  ``Property proved.``                              27.7 s, 205 MB
+rev A, 26      ``SATISFIABLE`` (no registers left)      1.8 s, 74 MB    trace in frame 229                               45.7 s, 252 MB
+rev A, 30      ``Networks are UNDECIDED.``              760 s, 273 MB   trace in frame 106                               9.9 s, 164 MB
+rev C, 22      ``Networks are equivalent.``             32.0 s, 104 MB  trace in frame 254                               56.2 s, 216 MB
+rev C, 23      difference in frame 84                   23.1 s, 123 MB  ``Property proved.``                              28.0 s, 205 MB
+rev C, 26      ``SATISFIABLE`` (no registers left)      1.9 s, 74 MB    trace in frame 229                               52.0 s, 251 MB
+rev C, 30      ``Networks are UNDECIDED.``              719 s, 272 MB   trace in frame 106                               10.6 s, 164 MB
+rev C, 33      ``Networks are UNDECIDED.``              654 s, 273 MB   trace in frame 104                               1.2 s, 106 MB
+rev D, 22      ``Networks are equivalent.``             24.2 s          trace in frame 254                               46.7 s
+rev D, 23      difference in frame 84                   20.8 s          ``Property proved.``                              23.6 s
+rev D, 26      ``SATISFIABLE`` (no registers left)      2.0 s           trace in frame 229                               45.7 s
+rev D, 30      ``Networks are UNDECIDED.``              750 s           trace in frame 106                               10.2 s
+rev D, 33      ``Networks are UNDECIDED.``              694 s           trace in frame 104                               1.3 s
+rev E, 22      ``Networks are equivalent.``             24.7 s          trace in frame 379                               99.6 s
+rev E, 23      difference in frame 84                   19.9 s          ``Property proved.``                              17.4 s
+rev E, 26      ``SATISFIABLE`` (no registers left)      2.4 s           trace in frame 175                               554 s
+rev E, 30      ``Networks are UNDECIDED.``              754 s           trace in frame 106                               5.0 s
+rev E, 33      ``Networks are UNDECIDED.``              658 s           trace in frame 104                               1.3 s
+=============  =======================================  ==============  ===============================================  ==============
+
+Rev B has rev A's RTL and therefore rev A's draw. The rev A runs, and the rev C
+runs of 30 and 33, ran at the same time on 15 cores; the CPU times are ABC's
+own. With ``-v``, ``dprove`` on 13 showed where its time goes:
+
+- a bounded check of 8 frames (0.05 s);
+- latch correspondence (9.6 s) and fraiging (5.3 s);
+- induction with K = 1 (227 s) and K = 2 (341 s), which removed 60 of 7,044
+  registers of the miter;
+- rewriting;
+- a PDR limited by ``dprove`` itself to 60 s, which reached frame 2.
+
+It then printed ``Networks are UNDECIDED.`` at 651 s. So the proofs of 13, 30 and
+33 end UNDECIDED after 650 to 760 s by ``dprove``'s own limits, at about 270
+MB. A patience above about 38 would let them reach that end and decide nothing
+more. The verdicts that were reached came within 32 s for ``proofN`` and
+within 28 s for the first RAM-pin model. That is 1.6 and 2.3 times the
+limits, so **``patience = 4``** (80 s and 48 s) is the value that these logs
+justify, and it is set in the five partition configurations. The tops' draws
+catch 28 of 30 and do not need it.
+
+After the first RAM-pin model is stopped, the command writes a second model
+under the same name (``spreadN.blif``, 4,162,688 bytes for each of rev A's
+five) and, for 30, a third. Rerun outside the sign-off, the third model of 30 gave a trace in
+frame 181 (38 s). The second models gave traces for 22 (frame 345, 964 s), 26 (frame 144,
+1,560 s) and 30 (frame 240, 828 s). Those of 13 and 23 were still adding
+frames when the 1,800 s limit stopped them, at frames 65 and 94. Which of
+these models the command needs to hold before it sets a mutant aside was not
+read from the command.
+
+What the reruns show about each survivor:
+
+- **22** (``ulc_pol_track.sv:532``) is proved to change no output, as the
+  enumeration above found. Given 80 s, the command would replace it by its
+  draw.
+- **13** (``ulc_pol_track.sv:547``) and **23** (``ulc_pol_in.sv:76``) satisfy
+  the first RAM-pin model. In that model, all they change is a RAM's idle pins
+  or unused reads. The second model was still undecided after 1,800 s, so it is
+  not known whether the command would set them aside with more time. For 23,
+  the first proof finds a difference in frame 84. Its model observes 630
+  points, and the partition has 57 output bits. The help says that instances
+  are cut out of the proof, and the first RAM-pin model places 23's changes on
+  a RAM's idle pins or unused reads. No port difference was found.
+- **26** (the ``s_v`` clock gate): after sequential clean-up its miter has no
+  registers left, and CEC finds a difference at once. The mutated enable drives
+  only the gate, and the gate clocks registers, so the enable reaches no port
+  within a cycle. A difference with no registers is therefore at one of the
+  model's own observed points, not at a port. Both RAM-pin models give traces.
+- **30** (the conjugate select of multiplier slot 1) and **33** (rev C's
+  ``ulc_pol_track.sv:268``): ``dprove`` ends UNDECIDED, and the RAM-pin models
+  give traces.
+
+No proof showed a survivor to change a port, so no test was added and the
+readings above stand. The command replaced no mutant, so no new mutant needed a
+test. Had the command given its proofs the time, 22 would have been replaced.
+26 and 30 (and 33 in rev C's draw) would stay, and 13 and 23 depend on the
+second RAM-pin model.
+
+The draws before and after ``patience = 4`` (release 1.3 and release 1.4 runs
+of ``make signoff``; "replaced by proof" counts mutants that the command's
+proof showed to change no output, "set aside" those it set aside by rule):
+
+==============================  =========================  =========================  =============================
+draw                            release 1.3                release 1.4                survivors, release 1.4
+==============================  =========================  =========================  =============================
+``ulc_pol`` (rev A and rev B)   25 of 30, 16 of 20;        25 of 30, 16 of 20;        13, 22, 23, 26, 30
+                                0 replaced, 3 set aside    0 replaced, 3 set aside
+``ulc_pol_revc`` (rev C)        25 of 30, 16 of 20;        25 of 30, 16 of 20;        22, 23, 26, 30, 33
+                                0 replaced, 4 set aside    0 replaced, 4 set aside
+``ulc_pol_revd`` (rev D)        as rev C                   as rev C                   as rev C
+``ulc_pol_reve`` (rev E)        as rev C                   as rev C                   as rev C
+``ulc_top`` (every revision)    28 of 30, 17 of 20         28 of 30, 17 of 20         --
+==============================  =========================  =========================  =============================
+
+The proof times are in the table of reruns above; in the command's own runs
+every survivor's proof stopped at its 20 s and 12 s limits.

@@ -50,4 +50,15 @@ run    level and flow            stage         WNS             TNS    hold   ove
 18     top rev E, stage          partial       +47.2 (969.69)  0      +10.3  --        0     40,336  bench groups not run
 18     pol rev E, release 1.3    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
 18     top rev E, release 1.3    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
+19     pol, patience 10, 100, 4  mutants only  --              --     --     --        --    --      proof limits unchanged
+19     pol, release 1.4          sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants
+19     top, release 1.4          sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels
+19     pol rev B, release 1.4    sign-off      +44.3 (969.69)  0      +10.4  0         0     25,229  OPEN: mutants
+19     top rev B, release 1.4    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
+19     pol rev C, release 1.4    sign-off      +43.2 (969.69)  0      +9.2   0         0     25,231  OPEN: mutants
+19     top rev C, release 1.4    sign-off      +47.2 (969.69)  0      +10.3  0         0     39,842  OPEN: levels; SRAM +5.7 ps
+19     pol rev D, release 1.4    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
+19     top rev D, release 1.4    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
+19     pol rev E, release 1.4    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
+19     top rev E, release 1.4    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

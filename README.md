@@ -29,39 +29,66 @@ rev D with its spare clusters in black, and `doc/change_pol_reve.png` and
 `doc/change_top_reve.png` rev E's changed wires by layer over the cells around
 them, with the spares in use in black (`make picture-reve`).
 
-**Release 1.3 is commit b66e82b (tag `v1.3`).** `make signoff` on a clean
-checkout of it built rev A of both levels from the RTL to GDS, applied the
-rev B ECO rounds, the rev C clock-gate ECO, the rev D spare-cell stage and the
-rev E metal-only stage, ran the sign-off command whole on all ten
-configurations and every own check on the five revisions, and built the five
-hand-off packages, in 150 minutes with 8 threads: 73 steps passed and 11 are
-open, the ten verdicts and rev C's listed SRAM arrival (run record "Rev E and
-release 1.3" in `runs/`). This README and the run records were written after
-that run, from its figures. Releases 1.2 (commit 87ed967, tag `v1.2`), 1.1
-(94256e0, `v1.1`) and 1.0 (0ad0cd2, `v1.0`) are rebuilt by it with their
-figures, and their partition mutant draws catch the same counts with the new
-benches.
+**Release 1.4 is commit eb3ad78 (tag `v1.4`).** It sets `patience = 4` in
+the five partition configurations for the sign-off command's mutant proofs.
+It changes no RTL, bench, constraint, layout or limit, and leaves the draw's
+seed as it was. `make signoff` on a clean checkout of it ran the whole flow:
 
-The design is **not signed off**. Every level of every revision is SIGNOFF
-OPEN: the partition's mutant score (25 of 30, 26 needed) is pending at every
-revision, and the top's `levels` check is open behind the partition. Every
-other check of the sign-off command passes at every level. Every own check
-passes but one: in rev C the late clock of the top's group 0 weight SRAM
-arrives 5.7 ps after rev B's at SS and 6.7 ps at FF, against 5 ps, which is
+- built rev A of both levels from the RTL to GDS;
+- applied the rev B ECO rounds, the rev C clock-gate ECO, the rev D
+  spare-cell stage and the rev E metal-only stage;
+- ran the sign-off command whole on all ten configurations with `--record`,
+  and every own check on the five revisions;
+- built the five hand-off packages.
+
+It took 157 minutes with 8 threads. 73 steps passed and 11 are open: the ten
+verdicts and rev C's listed SRAM arrival (run record "Release 1.4" in `runs/`).
+Every figure equals that of release 1.3 (commit b66e82b, tag `v1.3`). This
+README and the run records were written after that run, from its figures.
+Earlier releases are 1.2 (87ed967, `v1.2`), 1.1 (94256e0, `v1.1`) and 1.0
+(0ad0cd2, `v1.0`).
+
+## Status of sign-off
+
+**No level of any revision is signed off.** In the release 1.4 run (commit
+eb3ad78), the sign-off command gave SIGNOFF OPEN for all ten configurations:
+
+- `ulc_pol` at rev A to rev E, on its mutant score alone (25 of 30, 26
+  needed);
+- `ulc_top` at rev A to rev E, on its `levels` check alone, which stays open
+  while the partition is open.
+
+Rev A and rev B do not give SIGNOFF PASS at either level, so the design is
+**not signed off**. The partition's survivors are listed as pending with a
+reason that starts with "tool:". At version 1.6d the command keeps its
+mutant proofs at 20 s and 12 s of CPU with `patience` at 4, 10 or 100, though
+its help says that the setting multiplies every tool's time-out. The same
+proof commands were rerun outside the sign-off with 1,800 s (run record "Mutants"):
+
+- 22 is proved to change no output in 25 s;
+- 13 and 23 satisfy the first of the command's RAM-pin models, but its second
+  model was still undecided after 1,800 s;
+- 26 and 30 (and rev C's 33) stay undecided, or give traces at points that are
+  not ports;
+- no proof showed any survivor to change a port.
+
+No replacement was drawn, so no new test was needed. Every other check of the
+sign-off command passes at every level. Every own check passes but one: in
+rev C, the late clock of the top's group 0 weight SRAM arrives 5.7 ps after
+rev B's at SS and 6.7 ps after it at FF, against a limit of 5 ps. That check is
 listed as pending. Rev D keeps every SRAM and port-register clock within
-0.13 ps of rev C's, and rev E within 0.06 ps of rev D's. The hand-off
-packages of the five revisions build. The RTL is frozen at commit 1796646;
-rev C's change is a patch in `eco/` applied to a copy, which rev D takes as
-it is, and rev E's `REV` register a second patch on that copy, with its bench
-patch beside it.
+0.13 ps of rev C's, and rev E keeps them within 0.06 ps of rev D's. The
+hand-off packages of the five revisions build. The RTL is frozen at commit
+1796646. Rev C's change is a patch in `eco/`, applied to a copy, and rev D
+takes it as it is. Rev E's `REV` register is a second patch on that copy, with
+its bench patch beside it.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of release 1.3 (commit b66e82b) on
+Figures are from the `make signoff` run of release 1.4 (commit eb3ad78) on
 a clean checkout, written by `signoff run --record` to `runs/signoff.csv`,
 unless the source column says otherwise. Rev A is timed at 1.01725 ns, rev B
-to rev E at 0.96969 ns. Rev A to rev D have the figures of release 1.2, and
-their mutant draws caught the same counts with the benches of release 1.3.
+to rev E at 0.96969 ns. Every figure equals that of release 1.3.
 
 | target | specification | `ulc_pol` rev A | `ulc_pol` rev B | `ulc_pol` rev C | `ulc_pol` rev D | `ulc_pol` rev E | `ulc_top` rev A | `ulc_top` rev B | `ulc_top` rev C | `ulc_top` rev D | `ulc_top` rev E | source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -94,7 +121,7 @@ their mutant draws caught the same counts with the benches of release 1.3.
 | scan chains | every chain flushes | 4 chains | 4 chains | 4 chains | 4 chains, 46 spare flops left out | 4 chains, 46 unused spare flops left out | 20 chains | 20 chains | 20 chains | 20 chains, 76 spare flops left out | 20 chains, 76 unused spare flops left out | `make scan-flush`, `scan-flush-revb`, `-revc` |
 | control outputs after reset | none unknown | RTL and netlist pass | netlist pass | patched RTL and netlist pass, SRAM clocks known | netlist pass, spares left out | netlist pass, unused spares left out | RTL and netlist pass | netlist pass | patched RTL and netlist pass, SRAM clocks known | netlist pass, spares left out | netlist pass, unused spares left out | `make x-check`, `x-check-netlist`, `-revb`, `x-check-revc`, `x-check-netlist-revc` |
 | coverage | 90% lines and branches | 99.6% / 99.1% | the same | the same | the same | 99.6% / 99.1% | 100% / 99.8% | the same | the same | the same | 100% / 99.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (pending), 16 of 20 | the same (pending) | 25 of 30 (pending), 16 of 20, from the patched RTL | the same as rev C (pending) | 25 of 30 (pending), 16 of 20, from the rev E RTL and benches | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | the same as rev C | 28 of 30, 17 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (pending, tool: proof limits), 16 of 20 | the same (pending) | 25 of 30 (pending, tool: proof limits), 16 of 20, from the patched RTL | the same as rev C (pending) | 25 of 30 (pending), 16 of 20, from the rev E RTL and benches | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | the same as rev C | 28 of 30, 17 of 20 | sign-off |
 | pin order | committed, held by the floorplan check | `flow/config/ulc_pol_pins.toml` | the same | the same | the same | the same | `flow/config/ulc_top_pins.toml` | the same | the same | the same | the same | `make check-floorplan-pol`, `-top`; sign-off frozen |
 | hand-off package | GDS, LEF, Liberty, netlist, SPEF, SDC, pins, timing | built | built, with the ECO scripts | built, with the patch and the ECO scripts | built, with the spare-cell table and the stage scripts | built, with the patches, the stage scripts, the spare-cell table with the spares in use, the gates of `REV` and the changed masks | built | built, with the ECO scripts | built, with the patch and the ECO scripts | built, with the spare-cell table and the stage scripts | built, with the patches, the stage scripts, the spare-cell table with the spares in use, the gates of `REV` and the changed masks | `make handoff` |
 
@@ -123,20 +150,18 @@ it and frames to other hops right after one.
 Open, each listed in `signoff/pending`:
 
 - `ulc_pol:mutants:all` and `ulc_pol_revb:mutants:all`: 25 of 30 mutants
-  caught, 26 needed. The mutants are drawn from the frozen RTL, so both
-  revisions have the same draw. The five survivors change no output by a
-  reading of the RTL and in cycle-by-cycle comparisons of every output over the
-  12 runs from four start states, though no proof of the sign-off command
-  decided them (runs/07-mutants.rst). The top's `levels` check stays open at
-  every revision while the partition is.
+  caught, 26 needed. Both revisions have the frozen RTL, so both have the same
+  draw. The five survivors change no output by a reading of the RTL, and no
+  output changed in the cycle-by-cycle comparisons over the 12 runs. The
+  command's proofs do not decide them within its fixed limits, and
+  `patience` does not lengthen those limits, so the row starts with "tool:".
+  The proofs rerun outside the sign-off are in run record "Mutants". The top's `levels`
+  check stays open at every revision while the partition is open.
 - `ulc_pol_revc:mutants:all`, `ulc_pol_revd:mutants:all` and
-  `ulc_pol_reve:mutants:all`: the draw from the patched RTL, also 25 of 30,
-  with the benches of release 1.3. Four survivors are rev A's. The fifth, in
-  the tracker's normalizing shift (`ulc_pol_track.sv:268`), changes the shift
-  and `q16` only for `|y|^2` below 2^18, where the update's U is 0 with or
-  without it, so no output changes, by reading and by a cycle-by-cycle
-  comparison over the 12 runs and 16 updates steered onto that range (run
-  record "Mutants"). No test can catch it, and it stays listed.
+  `ulc_pol_reve:mutants:all`: the draw from the patched RTL, also 25 of 30.
+  Four survivors are rev A's. The fifth, in the tracker's normalizing shift
+  (`ulc_pol_track.sv:268`), changes nothing after the update's U, which is 0
+  with or without it. Its proof ends UNDECIDED after 650 to 690 s when rerun. These rows also start with "tool:".
 - `revc-arrivals-top`: the late clock of `u_group0.u_comb.u_weight_ram`
   arrives 5.7 ps after rev B's at SS and 6.7 ps at FF, over the 5 ps of the
   specification. Its gate and a neighbour's share a weak feed of the clock
@@ -171,8 +196,12 @@ chip's grid to the top's M7 straps is not analysed at this level
 
 ## Use
 
-The test command is `make ci` (about 11 minutes on 8 threads), which CI runs
-through `.ci/run`. It also applies the rev C patch, runs the rev C benches of
+The test command is `make ci` (11 to 17 minutes on 8 threads; 17 minutes on
+commit eb3ad78 while a `make signoff` ran beside it), which CI runs
+through `.ci/run`. Its partition step with the mutant draw
+(`signoff-pol-function`: design, bench, mutants, coverage) took 178 s in that
+run and the top's 385 s. `patience = 4` leaves that step's cost as it was,
+since the command does not apply the setting to its proofs. It also applies the rev C patch, runs the rev C benches of
 both levels (rev D's are the same), applies the rev E patches and runs the
 rev E benches of both levels, validates the rev D and rev E configurations and
 runs the bad cases of rev D's and rev E's own checks. `make signoff` rebuilds
@@ -180,7 +209,7 @@ both levels from a clean checkout to GDS and views, applies the rev B ECO
 rounds, the rev C clock-gate ECO, the rev D spare-cell stage and the rev E
 metal-only stage, runs the sign-off command on all ten configurations and
 every own check, and builds the hand-off packages of the five revisions
-(150 minutes on 8 threads); it fails until the design is signed off.
+(157 minutes on 8 threads); it fails until the design is signed off.
 Other targets: `make place-pol` and `make place-top` run a level through
 global placement, `make bench` runs both benches in both simulators, and
 `make cases` regenerates the case files from the model.
