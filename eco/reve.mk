@@ -77,7 +77,7 @@ endef
 # the start of the arrival comparison
 $(REVE_OUT)/%/rewire.sum: FORCE $(REVD_OUT)/%/6_final.odb
 	$(call refresh_sum,$(REVD_OUT)/$*/6_final.odb $(REVD_OUT)/$*/6_final.spef eco/$*_reve.tcl eco/reve_rewire.tcl \
-	    eco/revd_wires.tcl eco/revd_timing.tcl eco/reve.mk $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/config/$*.tcl \
+	    eco/revd_wires.tcl eco/reve_wires.tcl eco/revd_timing.tcl eco/reve.mk $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/config/$*.tcl \
 	    $(FLOW_DIR)/sdc/$*.sdc $(REVE_INPUTS_$*))
 
 $(REVE_TOP)/rewire.sum: $(REVE_POL)/views/ulc_pol.lef
@@ -87,7 +87,7 @@ $(REVE_OUT)/%/6_final.odb: $(REVE_OUT)/%/rewire.sum
 	@mkdir -p $(@D)/reports
 	@cp $(REVD_OUT)/$*/6_final.odb $(@D)/rewire_start.odb
 	$(call reve_tables,$(@D)/rewire_start.odb,$(REVD_OUT)/$*/6_final.spef,$(@D)/reports/start)
-	@$(call reve_env,$*,$(@D)/rewire.log) ECO_START=$(@D)/rewire_start.odb \
+	@$(call reve_env,$*,$(@D)/rewire.log) ECO_START=$(@D)/rewire_start.odb REVD_SPEF=$(REVD_OUT)/$*/6_final.spef \
 	    $(call layout,eco/$*_reve.tcl,$(@D)/rewire.log) || (rm -f $@; tail -20 $(@D)/rewire.log; exit 1)
 	@cat $(@D)/reports/eco_rewire.txt $(@D)/reports/6_final_timing.txt
 	$(call reve_tables,$(@D)/6_final.odb,$(@D)/6_final.spef,$(@D)/reports/final)
@@ -155,14 +155,16 @@ $(REVE_OUT)/%/layout.png: $(REVE_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture.
 	@echo picture of rev E $*
 	$(call picture,$*,whole,picture.log)
 
-# the change's wires by layer over the cells around it, the spares in use in black
+# the wires that the change adds, by layer, and those that it removes, hatched, over the cells around them; the
+# spares in use in black
 REVE_PICTURE_LEFS_ulc_pol = $(MACRO_LEFS_ulc_pol)
 REVE_PICTURE_LEFS_ulc_top = $(LEF_DIR)/fakeram7_128x64.lef $(REVE_POL)/views/ulc_pol.lef
 $(REVE_OUT)/%/change.png: $(REVE_OUT)/%/6_final.odb $(FLOW_DIR)/scripts/picture_change.py
 	@echo picture of the rev E change of $*
 	@QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture_change.py --def $(@D)/final.def \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(REVE_PICTURE_LEFS_$*) --nets $(@D)/reports/changed_nets.txt \
-	    --gates $(@D)/reports/rev_gates.txt --out $@ > $(@D)/picture_change.log 2>&1 || (cat $(@D)/picture_change.log; exit 1)
+	    --gates $(@D)/reports/rev_gates.txt --before $(REVD_OUT)/$*/final.def --out $@ > $(@D)/picture_change.log 2>&1 \
+	    || (cat $(@D)/picture_change.log; exit 1)
 	@cat $(@D)/picture_change.log
 
 .PHONY: picture-reve

@@ -54,3 +54,15 @@ reve-views-pol reve-views-top:
 	@level=$(if $(findstring pol,$@),ulc_pol,ulc_top); \
 	$(PYTHON) scripts/compare_views.py --old $(REVD_OUT)/$$level/views --new $(REVE_OUT)/$$level/views --level $$level \
 	    > $(REVE_CHECKS_DIR)/views_$$level.txt; status=$$?; cat $(REVE_CHECKS_DIR)/views_$$level.txt; exit $$status
+
+# the wires that rev E adds and removes, read from rev D's and rev E's DEFs by a script of their own: the nets changed,
+# the masks, the wire by layer and each net's new wire, for the run record and as a second count of the stage's
+.PHONY: reve-wires-pol reve-wires-top
+reve-wires-pol: $(REVE_POL)/6_final.odb
+reve-wires-top: $(REVE_TOP)/6_final.odb
+reve-wires-pol reve-wires-top:
+	@mkdir -p $(REVE_CHECKS_DIR)
+	@level=$(if $(findstring pol,$@),ulc_pol,ulc_top); \
+	$(PYTHON) scripts/wire_change.py --before $(REVD_OUT)/$$level/final.def --after $(REVE_OUT)/$$level/final.def \
+	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef > $(REVE_CHECKS_DIR)/wires_$$level.txt; status=$$?; \
+	    sed -n '1,/^longest/p' $(REVE_CHECKS_DIR)/wires_$$level.txt; exit $$status

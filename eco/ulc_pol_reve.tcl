@@ -30,8 +30,8 @@ set rev_moves {
     _41024_ B byte_rev_n
 }
 
-# the route of the changed nets, from the lowest top layer up to the first that routes clean
-set route_top_layers {M3 M4 M5 M6}
-set route_rounds 6
+# the top layer of the change's wires, and the layers on which a new branch may join a tapped net
+set route_top_layer M3
+set branch_layers {M2 M3}
 
 source [file join [file dirname [info script]] reve_rewire.tcl]

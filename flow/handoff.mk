@@ -53,12 +53,14 @@ $(eval $(call handoff_rules,revd,ulc_pol,$(REVD_POL),ulc_pol_revd,,$(REVD_POL)/r
 $(eval $(call handoff_rules,revd,ulc_top,$(REVD_TOP),ulc_top_revd,$(REVD_POL_VIEW_FILES),$(REVD_TOP)/reports/spare_cells.tsv=spare_cells.tsv eco/ulc_top_revd.tcl $(REVD_ECO_FILES)))
 
 # rev E from the metal-only stage, with the patches, the stage's scripts, the spare-cell table with the spares in use
-# and the nets they drive, the gates of REV and the list of changed masks
+# and the nets they drive, the gates of REV, the list of changed masks, the wire added and removed by layer and the
+# tapped nets' load and slack
 REVE_POL_VIEW_FILES = $(addprefix $(REVE_POL)/views/,ulc_pol.lef ulc_pol_slow.lib ulc_pol_typical.lib ulc_pol_fast.lib)
 REVE_ECO_FILES = eco/reve_rev_register.patch eco/reve_bench.patch eco/revc_sram_clock_gate.patch eco/reve_rewire.tcl \
-    eco/revd_wires.tcl eco/revd_timing.tcl eco/revd_arrivals.py eco/reve.mk
+    eco/reve_wires.tcl eco/revd_wires.tcl eco/revd_timing.tcl eco/revd_arrivals.py eco/reve.mk
 reve_reports = $(1)/reports/spare_cells.tsv=spare_cells.tsv $(1)/reports/rev_gates.txt=rev_gates.tsv $(1)/reports/masks.txt=masks.txt \
-    $(1)/reports/changed_nets.txt=changed_nets.tsv
+    $(1)/reports/changed_nets.txt=changed_nets.tsv $(1)/reports/wire_by_layer.txt=wire_by_layer.tsv \
+    $(1)/reports/tapped_nets.txt=tapped_nets.tsv
 $(eval $(call handoff_rules,reve,ulc_pol,$(REVE_POL),ulc_pol_reve,,$(call reve_reports,$(REVE_POL)) eco/ulc_pol_reve.tcl $(REVE_ECO_FILES)))
 $(eval $(call handoff_rules,reve,ulc_top,$(REVE_TOP),ulc_top_reve,$(REVE_POL_VIEW_FILES),$(call reve_reports,$(REVE_TOP)) eco/ulc_top_reve.tcl $(REVE_ECO_FILES)))
 

@@ -99,11 +99,13 @@ step decap-count-rejects-bad make decap-count-rejects-bad
 # first, each proved against the rev E patched RTL and signed off at 0.96969 ns
 step reve-pol make reve-pol NUM_THREADS="$threads"
 step reve-arrivals-pol make reve-arrivals-pol
+step reve-wires-pol make reve-wires-pol
 step reve-views-pol make reve-views-pol
 step equiv-reve-pol make equiv-reve-pol NUM_THREADS="$threads"
 step signoff-pol-reve signoff_level signoff/ulc_pol_reve.toml
 step reve-top make reve-top NUM_THREADS="$threads"
 step reve-arrivals-top make reve-arrivals-top
+step reve-wires-top make reve-wires-top
 step reve-views-top make reve-views-top
 step equiv-reve-top make equiv-reve-top NUM_THREADS="$threads"
 step signoff-top-reve signoff_level signoff/ulc_top_reve.toml

@@ -88,11 +88,12 @@ from = ["u_ring.stat_hold"]
 to = ["u_ring.stat_ring"]
 reason = "status word held in the core domain while the request is high; the ring loads it on the synchronized request"
 
-# the stage rewires five of rev D's spares and moves one rev D pin; the layers above the route stay as rev D has them
+# the stage rewires five of rev D's spares and moves one rev D pin; V3, M4 and every layer above stay as rev D has
+# them, so that the change costs the five masks M1 to M3 and V1 to V2
 [frozen]
 start = "build/flow_revd/ulc_pol/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "rev E: a metal-only change on rev D's spares; logic is not kept, because REV at address 0x03 changes the function by design, and the netlist is proved equal to the rev E patched RTL instead"
 
 # rev B's period, as there

@@ -11,6 +11,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology, cell an
 parser.add_argument("--nets", required=True, help="table of the changed nets, the net in the first column")
 parser.add_argument("--gates", required=True, help="table of the gates, the spare in the third column")
 parser.add_argument("--margin", type=float, default=3.0, help="um around the changed wires")
+parser.add_argument("--before", help="the DEF before the change: only the shapes that it adds and removes are drawn")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -26,8 +27,9 @@ def table_rows(path):
     return rows
 
 
-# a changed net with one pin left, such as the one that lost the moved pin, has no wire to draw
-changed = {row[0] for row in table_rows(args.nets) if len(row) > 1 and row[1] != "1"}
+# without the DEF before the change, a changed net with one pin left, such as the one that lost the moved pin, has
+# no wire to draw
+changed = {row[0] for row in table_rows(args.nets) if len(row) > 1 and (args.before or row[1] != "1")}
 spares = {row[2] for row in table_rows(args.gates) if row[0] != "moved" and len(row) > 2}
 
 options = db.LoadLayoutOptions()
@@ -36,36 +38,74 @@ config.lef_files = args.lef
 config.net_property_name = "net"
 config.instance_property_name = "instance"
 options.lefdef_config = config
+
+
+def metal_layers(layout, path):
+    metals = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name and info.name.startswith("M") and info.name[1:].isdigit() and info.datatype == 0:
+            metals[info.name] = index
+    if not metals:
+        fail(f"{path} has no metal layers")
+    return metals
+
+
+def net_shapes(layout, metals, nets):
+    """Each changed net's metal shapes by layer, as polygons in um."""
+    shapes = {}
+    top = layout.top_cell()
+    for name, index in metals.items():
+        for shape in top.shapes(index).each():
+            net = shape.property("net")
+            if net in nets:
+                polygon = shape.dpolygon if (shape.is_path() or shape.is_polygon()) else db.DPolygon(shape.dbbox())
+                shapes.setdefault(net, {}).setdefault(name, []).append(polygon)
+    return shapes
+
+
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
 
 # metal layers by name, and the wires on them: the change's and the others'
-metals = {}
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.name and info.name.startswith("M") and info.name[1:].isdigit() and info.datatype == 0:
-        metals[info.name] = index
-if not metals:
-    fail(f"{args.def_file} has no metal layers")
+metals = metal_layers(layout, args.def_file)
+after = net_shapes(layout, metals, changed)
 changed_wires = {name: [] for name in metals}
+removed_wires = []
 other_wires = {name: [] for name in metals}
+if args.before:
+    # only what the change adds, and what it removes drawn apart
+    old_layout = db.Layout()
+    old_layout.read(args.before, options)
+    before = net_shapes(old_layout, metal_layers(old_layout, args.before), changed)
+else:
+    before = {}
 found = set()
+for net in changed:
+    for name in metals:
+        new = after.get(net, {}).get(name, [])
+        old = before.get(net, {}).get(name, [])
+        new_keys = {str(p) for p in new}
+        old_keys = {str(p) for p in old}
+        for polygon in new:
+            if str(polygon) not in old_keys:
+                changed_wires[name].append(polygon)
+                found.add(net)
+        for polygon in old:
+            if str(polygon) not in new_keys:
+                removed_wires.append(polygon)
+                found.add(net)
 for name, index in metals.items():
     for shape in top.shapes(index).each():
-        net = shape.property("net")
-        box = shape.dbbox()
-        if net in changed:
-            changed_wires[name].append(shape.dpolygon if shape.is_path() else box)
-            found.add(net)
-        else:
-            other_wires[name].append(box)
+        if shape.property("net") not in changed:
+            other_wires[name].append(shape.dbbox())
 missing = changed - found
 if missing:
-    fail(f"no wire of {sorted(missing)[0]} and {len(missing) - 1} more changed nets in {args.def_file}")
+    fail(f"no changed wire of {sorted(missing)[0]} and {len(missing) - 1} more changed nets in {args.def_file}")
 
 window = db.DBox()
-for shapes in changed_wires.values():
+for shapes in list(changed_wires.values()) + [removed_wires]:
     for shape in shapes:
         window += shape.bbox()
 window = window.enlarged(args.margin, args.margin)
@@ -77,6 +117,7 @@ cell = picture.create_cell("change")
 cell_layer = picture.layer(db.LayerInfo(1, 0, "cells"))
 spare_layer = picture.layer(db.LayerInfo(2, 0, "spares in use"))
 other_layer = picture.layer(db.LayerInfo(3, 0, "other wires"))
+removed_layer = picture.layer(db.LayerInfo(4, 0, "removed wires"))
 wire_layers = {name: picture.layer(db.LayerInfo(10 + number, 0, name)) for number, name in enumerate(sorted(metals))}
 # cell boxes from the LEF sizes, since the abstracts bring no shapes of their own
 sizes = {}
@@ -109,7 +150,10 @@ for name in metals:
             cell.shapes(other_layer).insert(box & window)
     for shape in changed_wires[name]:
         cell.shapes(wire_layers[name]).insert(shape)
-print(f"picture: {len(changed)} changed nets in a window of {window.width():.1f} x {window.height():.1f} um")
+for shape in removed_wires:
+    cell.shapes(removed_layer).insert(shape)
+print(f"picture: {len(changed)} changed nets in a window of {window.width():.1f} x {window.height():.1f} um"
+      + (f", {sum(len(v) for v in changed_wires.values())} shapes added and {len(removed_wires)} removed" if args.before else ""))
 
 # drawn with the layout viewer, wires over cells
 colours = ["#1f77b4", "#d62728", "#2ca02c", "#9467bd", "#ff7f0e", "#17becf", "#8c564b", "#e377c2", "#7f7f7f"]
@@ -134,6 +178,7 @@ def add(layer_index, colour, dither, width=1):
 add(cell_layer, "#d0d0d0", 1)
 add(other_layer, "#e8e8e8", 0)
 add(spare_layer, "#000000", 0, 2)
+add(removed_layer, "#000000", 5, 1)
 for number, name in enumerate(sorted(metals)):
     add(wire_layers[name], colours[number % len(colours)], 0, 2)
 width_px = 1400
