@@ -81,6 +81,23 @@ if args.before:
     before = net_shapes(old_layout, metal_layers(old_layout, args.before), changed)
 else:
     before = {}
+# vias are cells of their own without a net: those that differ between the two DEFs are the change's, since every
+# other net keeps its wire (sign-off frozen)
+def via_places(layout):
+    places = set()
+    for instance in layout.top_cell().each_inst():
+        if instance.property("instance") is None and instance.cell.name.upper().startswith("VIA"):
+            places.add((instance.cell.name, instance.dcplx_trans.disp.x, instance.dcplx_trans.disp.y, instance.dbbox()))
+    return places
+
+
+added_vias = []
+removed_vias = []
+if args.before:
+    new_vias = {place[:3]: place[3] for place in via_places(layout)}
+    old_vias = {place[:3]: place[3] for place in via_places(old_layout)}
+    added_vias = [box for key, box in new_vias.items() if key not in old_vias]
+    removed_vias = [box for key, box in old_vias.items() if key not in new_vias]
 found = set()
 for net in changed:
     for name in metals:
@@ -100,12 +117,16 @@ for name, index in metals.items():
     for shape in top.shapes(index).each():
         if shape.property("net") not in changed:
             other_wires[name].append(shape.dbbox())
-missing = changed - found
-if missing:
-    fail(f"no changed wire of {sorted(missing)[0]} and {len(missing) - 1} more changed nets in {args.def_file}")
+# a net whose metal shapes are all as before changed only in vias; a net in neither DEF is an error
+unknown = {net for net in changed - found if net not in after and net not in before}
+if unknown:
+    fail(f"no wire of {sorted(unknown)[0]} and {len(unknown) - 1} more changed nets in {args.def_file}")
+if not args.before and changed - found:
+    fail(f"no wire of {sorted(changed - found)[0]} and {len(changed - found) - 1} more changed nets in {args.def_file}")
+via_only = sorted(changed - found)
 
 window = db.DBox()
-for shapes in list(changed_wires.values()) + [removed_wires]:
+for shapes in list(changed_wires.values()) + [removed_wires, added_vias, removed_vias]:
     for shape in shapes:
         window += shape.bbox()
 window = window.enlarged(args.margin, args.margin)
@@ -118,6 +139,7 @@ cell_layer = picture.layer(db.LayerInfo(1, 0, "cells"))
 spare_layer = picture.layer(db.LayerInfo(2, 0, "spares in use"))
 other_layer = picture.layer(db.LayerInfo(3, 0, "other wires"))
 removed_layer = picture.layer(db.LayerInfo(4, 0, "removed wires"))
+via_layer = picture.layer(db.LayerInfo(5, 0, "added vias"))
 wire_layers = {name: picture.layer(db.LayerInfo(10 + number, 0, name)) for number, name in enumerate(sorted(metals))}
 # cell boxes from the LEF sizes, since the abstracts bring no shapes of their own
 sizes = {}
@@ -150,10 +172,15 @@ for name in metals:
             cell.shapes(other_layer).insert(box & window)
     for shape in changed_wires[name]:
         cell.shapes(wire_layers[name]).insert(shape)
-for shape in removed_wires:
+for shape in removed_wires + removed_vias:
     cell.shapes(removed_layer).insert(shape)
+for box in added_vias:
+    cell.shapes(via_layer).insert(box)
 print(f"picture: {len(changed)} changed nets in a window of {window.width():.1f} x {window.height():.1f} um"
-      + (f", {sum(len(v) for v in changed_wires.values())} shapes added and {len(removed_wires)} removed" if args.before else ""))
+      + (f", {sum(len(v) for v in changed_wires.values())} shapes added and {len(removed_wires)} removed, {len(added_vias)}"
+         f" vias added and {len(removed_vias)} removed" if args.before else ""))
+if via_only:
+    print(f"picture: changed in vias only: {' '.join(via_only)}")
 
 # drawn with the layout viewer, wires over cells
 colours = ["#1f77b4", "#d62728", "#2ca02c", "#9467bd", "#ff7f0e", "#17becf", "#8c564b", "#e377c2", "#7f7f7f"]
@@ -179,6 +206,7 @@ add(cell_layer, "#d0d0d0", 1)
 add(other_layer, "#e8e8e8", 0)
 add(spare_layer, "#000000", 0, 2)
 add(removed_layer, "#000000", 5, 1)
+add(via_layer, "#000000", 1, 1)
 for number, name in enumerate(sorted(metals)):
     add(wire_layers[name], colours[number % len(colours)], 0, 2)
 width_px = 1400
