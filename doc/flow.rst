@@ -394,23 +394,51 @@ taps, the gates by kind with their inputs, and the pin that moves
   and decaps included, and every signal net's wire,
 - checks that each named net and pin is in rev D's database,
 - takes for each gate the nearest free spare of its kind to the moved pin,
-- holds every net but the changed ones as special wiring and removes the
-  fillers by master name,
-- moves the spares' inputs off their tie nets onto the tapped nets, gives each
-  gate an output net (``reve_<gate>``) and moves the pin onto the last gate,
-- takes the wires of the changed nets off and routes them by incremental
-  global and detailed route with M3 as the top layer, raising it one layer
-  after a route with markers and taking another spare where a held wire shuts
-  a spare's pin in,
-- releases the held nets and compares every one with its record,
-- writes each changed net's layers and the masks of the revision
-  (``reports/masks.txt``, ``changed_nets.txt``) and the gates with their spares
-  (``rev_gates.txt``),
+- lists what each net gains and gives up: a spare's input leaves its tie net
+  for its source, and the moved pin leaves its net for the last gate,
+- takes each changed rev D net's wire apart into its elements (each segment,
+  via and patch that the router wrote as a path of its own) with the nodes at
+  which they meet (``eco/reve_wires.tcl``),
+- for a net that gains a spare's input (a tapped net), picks the M2 or M3
+  segment nearest to that input for the new branch to join,
+- for a net that gives up a pin (a tie net, or the net of the moved pin),
+  takes off the elements that lead only to that pin, from the pin up to where
+  the branch meets the part that the kept pins and the joined segment still
+  use; where the branch climbs to V3 or above it stops below, so the rest
+  stays on the net as a stub, and an element left on a pin that the net gives
+  up stops the stage,
+- holds every net but the changed ones as special wiring, the trimmed nets in
+  their trimmed form, and removes the fillers by master name,
+- holds each tapped net's own wire too, sets its other pins aside and lays a
+  block pin over the joined segment, so that the router routes only the new
+  branch from the spare's input to that segment,
+- keeps a track clear on each side of every clock wire on M2 and M3 with
+  obstructions, so that no new wire runs beside a clock wire,
+- moves the spares' inputs onto their sources, gives each gate an output net
+  (``reve_<gate>``) and moves the pin onto the last gate, then routes the new
+  nets and the branches by incremental global and detailed route with M3 as
+  the top layer,
+- accepts only the router's markers between a tapped net's held wire and its
+  set-aside pins and those at the keep-outs, then removes the keep-outs, joins
+  each branch to its net's kept wire, puts the set-aside pins back and releases
+  the held nets, comparing every one with its record or trimmed record,
+- writes each changed net's role, elements removed and layers, the masks of
+  the revision, the wire added and removed by layer with the longest new wire,
+  and each tapped net's load and its driver's slack before and after
+  (``reports/changed_nets.txt``, ``masks.txt``, ``wire_by_layer.txt``,
+  ``tapped_nets.txt``, and ``elements_<net>.txt`` for each rev D net), and the
+  gates with their spares (``rev_gates.txt``),
 - puts every filler back under its own name, master and place, and writes the
   database, the DEF, the netlist and the extraction as rev D's stage does.
 
 It stops on a cell added, removed, moved or changed, a held wire that changed,
-a router marker, an antenna violation or an unrouted net.
+any other router marker, an antenna violation, an unrouted net or a marker of
+the router's checker on the final layout. It has no fallback: a branch or trim
+that needs a layer above M3 stops it. ``make reve-wires-pol`` and ``-top``
+count the change again from rev D's and rev E's DEFs with
+``scripts/wire_change.py``: the nets changed, the masks, the wire by layer and
+each net's new wire. ``make picture-reve`` draws the wires that the change
+adds, by layer, and those that it removes, hatched.
 ``scripts/spare_table.py`` writes ``reports/spare_cells.tsv`` with each spare's
 use, the net it drives and that net's loads, and ``spares_unused.txt``, the
 names that the proofs, the scan flush and the four-state check leave out.
@@ -453,7 +481,8 @@ sign-off configurations, and ``--extra`` adds their ECO scripts, rev C's with
 the patch, rev D's with each level's spare-cell table (``spare_cells.tsv``:
 cluster, instance, cell and location in um), and rev E's with both patches, the
 table with each spare's use and the net it drives, the gates of ``REV``, the
-changed nets and the list of changed masks.
+changed nets, the list of changed masks, the wire added and removed by layer
+and the tapped nets' load and slack.
 
 Results
 -------

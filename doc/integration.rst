@@ -454,10 +454,15 @@ reads the nets: after rev E every site lies within 26.2 um of a free spare of
 each kind in the partition (rev D: 25.5 um) and within 30.4 um in the band
 (rev D: 26.4 um), against a limit of 50 um, so a later metal revision finds
 every kind near any place. ``masks.txt`` lists the layers whose shapes rev E
-changed: M1 to M5 and V1 to V4 in the partition and M1 to M4 and V1 to V3 at
-the top, since every changed net is routed anew, while the route keeps to M3
-and below. No cell was added, removed, resized or moved at either level, and
-each SRAM's and port register's clock arrival is within 0.06 ps of rev D's.
+changed: M1 to M3 and V1 to V2 at both levels, five masks. Each changed net
+keeps every rev D wire that still serves it: a tapped net gains only a branch
+from the spare's input to its nearest M2 or M3 segment, and a tie net loses
+only the branch to each pin that a spare gave up. ``_17706_`` at the top, which
+lost its only load, keeps its wire from the inverter ``_43229_`` as a stub up
+to its V2 via, which was taken off the flop's pin. The sign-off configurations
+freeze V3, M4 and every layer above. No cell was added, removed, resized or
+moved at either level, and each SRAM's and port register's clock arrival is
+within 0.04 ps of rev D's.
 
 Sign-off timing
 ---------------
@@ -527,8 +532,9 @@ rev D decaps                            no Liberty model and no dynamic drop ana
 rev E ``REV`` term at the top           a missing ring-reset clear would not show in the
                                         bench; the term rests on the proof against the
                                         patched RTL
-rev E stage fallbacks                   a higher top layer and another spare after a
-                                        blocked pin were not taken in any run
+rev E stub of ``_17706_``               eight elements of rev D's wire (M2 to M4) stay
+                                        on an output without a load, so that V3 and M4
+                                        stay unchanged
 chip grid to the M7 straps              not built or checked at this level
 chip wires over the top                 coupling not in the top's parasitics
 change of ``scan_en``, capture          not timed

@@ -780,13 +780,19 @@ when its output net has a load, never by name, and keeps its ``spare_`` name,
 since a new name would count as a cell removed and another added.
 
 Layout. No cell is added, removed, resized or moved, fillers, decaps and taps
-included. Only the changed nets are routed: the spares' tie nets, which lose
-the inputs that the gates take (so no stub of tie wire is left), the tapped
-nets, which gain a load, the net that loses the moved pin, and the gates' own
-nets. Every other net keeps rev D's wire, held as special wiring during the
-route. The route takes the lowest top layer that routes clean, starting at M3.
-The metal and via layers on which any shape changed are the masks of the metal
-revision.
+included. The metal and via layers on which any shape changed are the masks of
+the metal revision, and the change keeps to M1 to M3 and V1 to V2, five
+masks. Every net that the change touches keeps each rev D wire that still
+serves it. A tapped net, which gains a load, gets only a new branch from the
+spare's input to its nearest M2 or M3 segment. A spare's tie net, and the net
+that loses the moved pin, lose only the branch that led to the pin given up,
+up to where it joins the rest of the net; where that branch climbs to V3 or
+above, it is cut below and the rest stays as a stub, so no higher layer
+changes. The gates' own nets are new. Every other net keeps rev D's wire, held
+as special wiring during the route, whose top layer is M3, and no new wire
+runs on the track beside a clock wire. A branch or trim that needs a layer
+above M3 stops the stage. The sign-off configurations freeze V3, M4 and every
+layer above.
 
 Lattice after the change. Every site stays within 25 um of a cluster, as at
 rev D, and within 50 um (two pitches) of a free spare of each kind. The check

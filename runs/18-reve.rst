@@ -167,3 +167,11 @@ the ring-reset clear is invisible to the bench, since the next node is in
 reset too, so the top's term rests on the proof. The rev D inverter
 ``_43229_`` at the top drives no load after the change. The decaps' benefit
 and leakage stay unmeasured, as at rev D.
+
+Later
+-----
+
+Release 1.5 redid this route so that the change keeps to M1 to M3 and V1 to
+V2: each changed net keeps the rev D wires that still serve it, and the
+tapped nets' branches are routed alone. The method, and the way it differs
+from the trial above, are in run record "Rev E on five masks and release 1.5".

@@ -61,4 +61,16 @@ run    level and flow            stage         WNS             TNS    hold   ove
 19     top rev D, release 1.4    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
 19     pol rev E, release 1.4    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
 19     top rev E, release 1.4    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
+20     pol rev E, stage          sign-off      +42.9 (969.69)  0      +9.2   --        0     25,530  OPEN: mutants; M1 to M3
+20     top rev E, stage          sign-off      +47.2 (969.69)  0      +10.3  --        0     40,336  OPEN: levels; M1 to M3
+20     pol, release 1.5          sign-off      +73.3           0      +9.5   0         0     25,223  OPEN: mutants
+20     top, release 1.5          sign-off      +73.8           0      +9.5   0         0     39,832  OPEN: levels
+20     pol rev B, release 1.5    sign-off      +44.3 (969.69)  0      +10.4  0         0     25,229  OPEN: mutants
+20     top rev B, release 1.5    sign-off      +48.2 (969.69)  0      +10.5  0         0     39,834  OPEN: levels
+20     pol rev C, release 1.5    sign-off      +43.2 (969.69)  0      +9.2   0         0     25,231  OPEN: mutants
+20     top rev C, release 1.5    sign-off      +47.2 (969.69)  0      +10.3  0         0     39,842  OPEN: levels; SRAM +5.7 ps
+20     pol rev D, release 1.5    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants
+20     top rev D, release 1.5    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
+20     pol rev E, release 1.5    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants; M1 to M3
+20     top rev E, release 1.5    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels; M1 to M3
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

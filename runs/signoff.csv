@@ -72,12 +72,12 @@ ulc_pol_reve,exceptions,9
 ulc_pol_reve,hold_slack_ns,0.009189
 ulc_pol_reve,max_delays_ns,1
 ulc_pol_reve,period_ns,0.96969
-ulc_pol_reve,power_mw,10.49
+ulc_pol_reve,power_mw,10.4899
 ulc_pol_reve,setup_slack_ns,0.042908
 ulc_pol_reve,snapshot_rate_msps,57.2921
 ulc_pol_reve,synth_cells,22130
 ulc_pol_reve,timed_endpoints,17636
-ulc_pol_reve,wire_length_um,181977
+ulc_pol_reve,wire_length_um,181976
 ulc_top,bench_cycles_per_sample,18
 ulc_top,cell_area_um2,5592.45
 ulc_top,core_area_um2,74334.2
@@ -151,9 +151,9 @@ ulc_top_reve,exceptions,9
 ulc_top_reve,hold_slack_ns,0.010306
 ulc_top_reve,max_delays_ns,1
 ulc_top_reve,period_ns,0.96969
-ulc_top_reve,power_mw,55.9154
+ulc_top_reve,power_mw,55.9153
 ulc_top_reve,sample_rate_msps,57.2921
 ulc_top_reve,setup_slack_ns,0.047231
 ulc_top_reve,synth_cells,30216
 ulc_top_reve,timed_endpoints,23750
-ulc_top_reve,wire_length_um,296758
+ulc_top_reve,wire_length_um,296763

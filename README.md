@@ -17,7 +17,8 @@ cells in the gaps of the rows, added on rev C's routed databases without
 touching a rev C cell. Rev E adds the read-only register `REV` at address 0x03
 of every ring node, which reads the level's metal revision (1; 0 on rev A to
 rev D), built from rev D's spare cells by a metal-only ECO that adds, removes,
-resizes and moves no cell. The five revisions are delivered.
+resizes and moves no cell and changes only the five masks M1 to M3 and V1 to
+V2. The five revisions are delivered.
 
 ![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs, cells coloured by unit](doc/layout_top.png)
 
@@ -26,13 +27,20 @@ The routed top (523.6 x 144.7 um) with its cells coloured by unit, drawn by
 shows the band of the top's logic and SRAMs, and `doc/layout_pol.png` one
 partition. `doc/layout_pol_revd.png` and `doc/layout_top_band_revd.png` show
 rev D with its spare clusters in black, and `doc/change_pol_reve.png` and
-`doc/change_top_reve.png` rev E's changed wires by layer over the cells around
-them, with the spares in use in black (`make picture-reve`).
+`doc/change_top_reve.png` the wires that rev E adds, by layer, and those that
+it removes, hatched, over the cells around them, with the spares in use in
+black (`make picture-reve`).
 
-**Release 1.4 is commit eb3ad78 (tag `v1.4`).** It sets `patience = 4` in
-the five partition configurations for the sign-off command's mutant proofs.
-It changes no RTL, bench, constraint, layout or limit, and leaves the draw's
-seed as it was. `make signoff` on a clean checkout of it ran the whole flow:
+**Release 1.5 is commit 3e10590 (tag `v1.5`).** It redoes rev E's route so
+that the metal-only change keeps to the five masks M1 to M3 and V1 to V2 at
+both levels, where release 1.4 changed M1 to M5 and V1 to V4 in the partition
+and M1 to M4 and V1 to V3 at the top. Each changed net keeps every rev D wire
+that still serves it: a tapped net gains only a branch from the spare's input
+to its nearest M2 or M3 segment, and a tie net loses only the branch to each
+pin that a spare gave up. The rev E configurations freeze V3, M4 and every
+layer above. Rev E's function, spares, patches and benches, and everything of
+rev A to rev D, are as before. `make signoff` on a clean checkout of it ran
+the whole flow:
 
 - built rev A of both levels from the RTL to GDS;
 - applied the rev B ECO rounds, the rev C clock-gate ECO, the rev D
@@ -41,17 +49,19 @@ seed as it was. `make signoff` on a clean checkout of it ran the whole flow:
   and every own check on the five revisions;
 - built the five hand-off packages.
 
-It took 157 minutes with 8 threads. 73 steps passed and 11 are open: the ten
-verdicts and rev C's listed SRAM arrival (run record "Release 1.4" in `runs/`).
-Every figure equals that of release 1.3 (commit b66e82b, tag `v1.3`). This
-README and the run records were written after that run, from its figures.
-Earlier releases are 1.2 (87ed967, `v1.2`), 1.1 (94256e0, `v1.1`) and 1.0
-(0ad0cd2, `v1.0`).
+It took 175 minutes with 8 threads. 75 steps passed and 11 are open: the ten
+verdicts and rev C's listed SRAM arrival (run record "Rev E on five masks and
+release 1.5" in `runs/`). Rev A to rev D came out with release 1.4's figures;
+rev E's differ only in the power's fifth digit and the wire length (-1 um and
++5 um). This README and the run records were written after that run, from its
+figures; the change pictures come from commit 3ab10e3, which draws vias too.
+Earlier releases are 1.4 (eb3ad78, `v1.4`), 1.3 (b66e82b, `v1.3`), 1.2
+(87ed967, `v1.2`), 1.1 (94256e0, `v1.1`) and 1.0 (0ad0cd2, `v1.0`).
 
 ## Status of sign-off
 
-**No level of any revision is signed off.** In the release 1.4 run (commit
-eb3ad78), the sign-off command gave SIGNOFF OPEN for all ten configurations:
+**No level of any revision is signed off.** In the release 1.5 run (commit
+3e10590), the sign-off command gave SIGNOFF OPEN for all ten configurations:
 
 - `ulc_pol` at rev A to rev E, on its mutant score alone (25 of 30, 26
   needed);
@@ -77,7 +87,7 @@ sign-off command passes at every level. Every own check passes but one: in
 rev C, the late clock of the top's group 0 weight SRAM arrives 5.7 ps after
 rev B's at SS and 6.7 ps after it at FF, against a limit of 5 ps. That check is
 listed as pending. Rev D keeps every SRAM and port-register clock within
-0.13 ps of rev C's, and rev E keeps them within 0.06 ps of rev D's. The
+0.13 ps of rev C's, and rev E keeps them within 0.04 ps of rev D's. The
 hand-off packages of the five revisions build. The RTL is frozen at commit
 1796646. Rev C's change is a patch in `eco/`, applied to a copy, and rev D
 takes it as it is. Rev E's `REV` register is a second patch on that copy, with
@@ -85,10 +95,10 @@ its bench patch beside it.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of release 1.4 (commit eb3ad78) on
+Figures are from the `make signoff` run of release 1.5 (commit 3e10590) on
 a clean checkout, written by `signoff run --record` to `runs/signoff.csv`,
 unless the source column says otherwise. Rev A is timed at 1.01725 ns, rev B
-to rev E at 0.96969 ns. Every figure equals that of release 1.3.
+to rev E at 0.96969 ns. Rev A to rev D equal release 1.4's figures.
 
 | target | specification | `ulc_pol` rev A | `ulc_pol` rev B | `ulc_pol` rev C | `ulc_pol` rev D | `ulc_pol` rev E | `ulc_top` rev A | `ulc_top` rev B | `ulc_top` rev C | `ulc_top` rev D | `ulc_top` rev E | source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -100,9 +110,10 @@ to rev E at 0.96969 ns. Every figure equals that of release 1.3.
 | ECO cells touched | at most 4% of rev A's standard cells, all rounds; rev C at most 1% of rev B's |  | 39 (0.15%): 6 added, 33 resized, 0 moved | 6 (0.024%): 4 added, 2 removed, 0 resized, 0 moved | 299 (1.2%) added, 0 removed, resized or moved | 0: 5 spares rewired, no cell added, removed, resized or moved |  | 22 (0.06%): 2 added, 19 resized, 1 moved | 20 (0.050%): 14 added, 6 removed, 0 resized, 0 moved | 494 (1.2%) added, 0 removed, resized or moved | 0: 7 spares rewired, no cell added, removed, resized or moved | sign-off frozen and goals |
 | equivalence of the ECO netlist | proved against the frozen netlist; rev C against the patched RTL |  | rev A's final netlist, proved | the patched RTL, proved | rev C's netlist and the patched RTL, proved, spares left out | the rev E patched RTL, proved, unused spares left out |  | rev A's final netlist, proved | the patched RTL, proved | rev C's netlist and the patched RTL, proved, spares left out | the rev E patched RTL, proved, unused spares left out | `make equiv-revb-pol`, `-top`, `equiv-revc-pol`, `-top`; sign-off equiv, rtl |
 | `REV` at 0x03 | the level's metal revision: 0 at rev A to rev D, 1 at rev E | 0 | 0 | 0 | 0 | 1 | 0 | 0 | 0 | 0 | 1 | benches, sign-off bench and equiv |
-| masks changed | metal and vias only, the route kept to the lowest layers that reach | | | | | M1 to M5, V1 to V4 (route to M3) | | | | | M1 to M4, V1 to V3 (route to M3) | stage `masks.txt`, sign-off frozen |
-| frozen ports, logic, clock tree, pins, pin order, outline | unchanged; rev C outside the SRAM branches |  | 0 changes | 0 changes beyond the 2 SRAM branches | 0 changes beyond the 299 spare cells, placement too | 0 changes, placement and base layers too, M6 to M9 and V5 to V9 unchanged; logic not kept |  | 0 changes | 0 changes beyond the 6 SRAM branches | 0 changes beyond the 494 spare cells, placement too | 0 changes, placement and base layers too, M5 to M9 and V4 to V9 unchanged; logic not kept | sign-off frozen |
-| SRAM clock arrival against rev B; rev D against rev C | within 5 ps at SS and FF; rev D within 1 ps, port registers too |  |  | within 2.3 ps | SRAMs and 214 port registers within 0.13 ps | SRAMs and 214 port registers within 0.06 ps of rev D |  |  | weight SRAM of group 0 +5.7 ps late at SS and +6.7 ps late at FF (pending), the others within 4.0 ps | SRAMs and 322 port registers within 0.10 ps | SRAMs and 322 port registers within 0.06 ps of rev D | `make revc-arrivals-pol`, `-top`, `revd-arrivals-pol`, `-top` |
+| masks changed | metal and vias only, M1 to M3 and V1 to V2 | | | | | M1 to M3, V1 to V2 (release 1.4: M1 to M5, V1 to V4) | | | | | M1 to M3, V1 to V2 (release 1.4: M1 to M4, V1 to V3) | stage `masks.txt`, `make reve-wires-pol`, `-top`, sign-off frozen |
+| wire added, removed by rev E | only branches to the spares and the trim of the pins they give up | | | | | M2 41.7 and 1.2 um, M3 61.5 and 1.4 um; 12 nets, longest new wire 17.3 um | | | | | M2 137.4 and 1.3 um, M3 35.5 and 0.9 um; 18 nets, longest new wire 26.7 um | `make reve-wires-pol`, `-top` |
+| frozen ports, logic, clock tree, pins, pin order, outline | unchanged; rev C outside the SRAM branches |  | 0 changes | 0 changes beyond the 2 SRAM branches | 0 changes beyond the 299 spare cells, placement too | 0 changes, placement and base layers too, M4 to M9 and V3 to V9 unchanged; logic not kept |  | 0 changes | 0 changes beyond the 6 SRAM branches | 0 changes beyond the 494 spare cells, placement too | 0 changes, placement and base layers too, M4 to M9 and V3 to V9 unchanged; logic not kept | sign-off frozen |
+| SRAM clock arrival against rev B; rev D against rev C | within 5 ps at SS and FF; rev D within 1 ps, port registers too |  |  | within 2.3 ps | SRAMs and 214 port registers within 0.13 ps | SRAMs and 214 port registers within 0.03 ps of rev D |  |  | weight SRAM of group 0 +5.7 ps late at SS and +6.7 ps late at FF (pending), the others within 4.0 ps | SRAMs and 322 port registers within 0.10 ps | SRAMs and 322 port registers within 0.04 ps of rev D | `make revc-arrivals-pol`, `-top`, `revd-arrivals-pol`, `-top` |
 | spare clusters | 25 um lattice over the partition's core and the top's band, every site within 25 um |  |  |  | 23 clusters of 13 cells, every site within 22.5 um | as rev D; 5 spares used, every site within 26.2 um of a free spare of each kind |  |  |  | 38 clusters in the band, every site within 23.0 um | as rev D; 7 spares used, every site within 30.4 um of a free spare of each kind | `make spare-lattice-pol`, `-top` |
 | decap fill | every gap that a decap fits; count kept by later stages |  |  |  | 23,255 cells, 5,162 um2 | 23,255 cells, equal to rev D |  |  |  | 34,591 cells, 7,668 um2 | 34,591 cells, equal to rev D | `make decap-count-pol`, `-top` |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | 18 cycles, 57.3 M/s | bench workload runs |
@@ -140,7 +151,10 @@ masks), and the own checks of scan, four-state reset (RTL and routed netlists,
 with the SRAM clock probe from rev C on), flat timing, clocks at the port
 registers, SLVT share, IR split and floorplan at every revision, with rev D's
 and rev E's lattice distance, decap count and clock arrivals against the
-revision before, and rev E's views against rev D's.
+revision before, and rev E's views against rev D's. Rev E's change keeps to
+M1 to M3 and V1 to V2 at both levels, held by the sign-off command's
+`frozen` layers; `make reve-wires-pol` and `-top` count the wire that it adds
+and removes from the DEFs.
 
 Rev E's `REV` term was proved equal to the patched RTL at both levels, and
 the benches read `REV` at every node of every revision: 0 at rev A to rev D, 1
@@ -155,8 +169,10 @@ Open, each listed in `signoff/pending`:
   output changed in the cycle-by-cycle comparisons over the 12 runs. The
   command's proofs do not decide them within its fixed limits, and
   `patience` does not lengthen those limits, so the row starts with "tool:".
-  The proofs rerun outside the sign-off are in run record "Mutants". The top's `levels`
-  check stays open at every revision while the partition is open.
+  The proofs rerun outside the sign-off are in run record "Mutants". The
+  release 1.5 run tried the rows again, and the command's proof limits were
+  unchanged. The top's `levels` check stays open at every revision while the
+  partition is open.
 - `ulc_pol_revc:mutants:all`, `ulc_pol_revd:mutants:all` and
   `ulc_pol_reve:mutants:all`: the draw from the patched RTL, also 25 of 30.
   Four survivors are rev A's. The fifth, in the tracker's normalizing shift
@@ -175,7 +191,10 @@ each. Power and IR figures rest on typical-only SRAM models and are estimates.
 Rev D's decaps have no Liberty model and no dynamic drop analysis was made, so
 neither their benefit nor their leakage is measured. At the top, a `REV` term
 without the ring-reset clear would not show in the bench, because the next
-node is in reset too, so the top's term rests on the proof. The join of the
+node is in reset too, so the top's term rests on the proof. At the top, rev E
+takes only the V2 via of `_17706_` off the flop's pin, which the net no longer
+drives, and leaves the rest of its rev D wire on the inverter's output as a
+stub, so that V3 and M4 stay unchanged. The join of the
 chip's grid to the top's M7 straps is not analysed at this level
 (doc/integration.rst).
 
@@ -196,11 +215,11 @@ chip's grid to the top's M7 straps is not analysed at this level
 
 ## Use
 
-The test command is `make ci` (11 to 17 minutes on 8 threads; 17 minutes on
-commit eb3ad78 while a `make signoff` ran beside it), which CI runs
+The test command is `make ci` (11 to 18 minutes on 8 threads; 18 minutes on
+commit 3ab10e3 while a `make signoff` ran beside it), which CI runs
 through `.ci/run`. Its partition step with the mutant draw
-(`signoff-pol-function`: design, bench, mutants, coverage) took 178 s in that
-run and the top's 385 s. `patience = 4` leaves that step's cost as it was,
+(`signoff-pol-function`: design, bench, mutants, coverage) took 141 s in that
+run and the top's 285 s. `patience = 4` leaves that step's cost as it was,
 since the command does not apply the setting to its proofs. It also applies the rev C patch, runs the rev C benches of
 both levels (rev D's are the same), applies the rev E patches and runs the
 rev E benches of both levels, validates the rev D and rev E configurations and
@@ -209,7 +228,7 @@ both levels from a clean checkout to GDS and views, applies the rev B ECO
 rounds, the rev C clock-gate ECO, the rev D spare-cell stage and the rev E
 metal-only stage, runs the sign-off command on all ten configurations and
 every own check, and builds the hand-off packages of the five revisions
-(157 minutes on 8 threads); it fails until the design is signed off.
+(175 minutes on 8 threads); it fails until the design is signed off.
 Other targets: `make place-pol` and `make place-top` run a level through
 global placement, `make bench` runs both benches in both simulators, and
 `make cases` regenerates the case files from the model.
