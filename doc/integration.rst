@@ -57,9 +57,9 @@ top's own cells, routed         39,832                 39,834 (2 added, 19    39
 SRAM clocks                     free-running           free-running           gated by ``ce``        as rev C                as rev C
 spare clusters                  none                   none                   none                   23 a partition, 38 in   as rev D, 5 and 7
                                                                                                      the top's band          spares in use
-decap cells, area               none                   none                   none                   23,255 and 5,162 um2    as rev D
+decap cells, area               none                   none                   none                   23,255 and 5,161.5 um2  as rev D
                                                                                                      a partition, 34,591
-                                                                                                     and 7,668 um2 at the
+                                                                                                     and 7,667.9 um2 at the
                                                                                                      top
 power, TT workload              15.5 and 91.5 mW       16.0 and 94.8 mW       10.5 and 55.9 mW       10.5 and 55.9 mW        10.5 and 55.9 mW
 ``REV`` (0x03) reads            0x0000                 0x0000                 0x0000                 0x0000                  0x0001
@@ -428,7 +428,7 @@ an x2 driver at SS, and a fix at the worst distance needs about 40 ps of setup
 slack.
 
 The decaps are the kit's DECAPx1 to DECAPx10 of the three thresholds, 23,255
-cells of 5,162 um2 in each partition and 34,591 of 7,668 um2 in the top's own
+cells of 5,161.5 um2 in each partition and 34,591 of 7,667.9 um2 in the top's own
 rows, in every gap that one fits. They are physical cells and in no netlist.
 The kit's Liberty has no decap model and no dynamic drop analysis was made, so
 neither their benefit nor their leakage is measured. A later stage on rev D
@@ -515,7 +515,7 @@ The worst paths in the sign-off timing table touch no SRAM.
 Open items
 ----------
 
-The design is not signed off. In the ``make signoff`` run of release 1.3 each
+The design is not signed off. In the ``make signoff`` run of release 1.5 each
 level is SIGNOFF OPEN at every revision: the partition on its mutant score
 alone, the top on its ``levels`` check alone, which stays open while the
 partition is.
@@ -525,8 +525,8 @@ item                                    state
 ======================================  ==================================================
 partition mutants, every revision       25 of 30 caught, 26 needed, listed as pending
 top ``levels`` check, every revision    open while the partition's run is open
-rev C SRAM clock of ``u_group0``'s      5.7 ps after rev B's at SS, against 5 ps, listed
-weight SRAM                             as pending
+rev C clock of group 0's weight SRAM    5.7 ps after rev B's at SS, against 5 ps, listed
+                                        as pending
 rev D decaps                            no Liberty model and no dynamic drop analysis:
                                         benefit and leakage not measured
 rev E ``REV`` term at the top           a missing ring-reset clear would not show in the
@@ -541,9 +541,10 @@ change of ``scan_en``, capture          not timed
 ======================================  ==================================================
 
 The five surviving mutants of the partition change no output by a reading of
-the RTL and in cycle-by-cycle comparisons of every output, but no proof has
-decided them. Rev C's draw from the patched RTL keeps four of them and adds
-one, in the normalizing shift of the tracker, which changes the shift only
-where the update's U is 0 with or without it, so no output changes. Rev D
-and rev E have rev C's draw. The top's own mutant draw passes with 28 of 30
-and 17 of 20.
+the RTL and in cycle-by-cycle comparisons of every output. The sign-off
+command's proofs do not decide them within its limits, and rerun with 1,800 s
+only survivor 22 was proved to change no output (run record "Mutants"). Rev C's
+draw from the patched RTL keeps four of them and adds one, in the normalizing
+shift of the tracker, which changes the shift only where the update's U is 0
+with or without it, so no output changes. Rev D and rev E have rev C's draw.
+The top's own mutant draw passes with 28 of 30 and 17 of 20.

@@ -208,6 +208,75 @@ the release ran; its partition step with the mutant draw took 141 s.
 the added wires by layer (M2 red, M3 green), the added vias as black frames,
 what was removed hatched, and the spares in use in black.
 
+Figures beyond the record
+-------------------------
+
+``--record`` writes only some of the sign-off figures to
+``runs/signoff.csv``. The release run's other figures that the documents cite
+are these, read from each configuration's ``report.json`` and from the own
+checks' output in the log of ``make signoff``. Rows from "SLVT share" down are
+own checks; "added, removed, resized, moved; nets" is the ``frozen`` check's
+count of cells and rerouted nets against the revision before.
+
+``ulc_pol``:
+
+========================================  ====================  ====================  ====================  ====================  ====================
+figure                                    rev A                 rev B                 rev C                 rev D                 rev E
+========================================  ====================  ====================  ====================  ====================  ====================
+setup, SS ``shift``                       0.76143 ns            0.760458 ns           0.762249 ns           0.760126 ns           0.760126 ns
+static IR drop                            0.279%                0.293%                0.221%                0.223%                0.223%
+lines, branches covered                   99.62%, 99.13%        99.62%, 99.13%        99.62%, 99.13%        99.62%, 99.13%        99.63%, 99.14%
+mutants, control mutants caught           83.33%, 80.00%        83.33%, 80.00%        83.33%, 80.00%        83.33%, 80.00%        83.33%, 80.00%
+placed cells                              25,223                25,229                25,231                25,530                25,530
+utilization                               54.80%                54.80%                54.81%                55.17%                55.17%
+DRC, routing violations                   0, 0                  0, 0                  0, 0                  0, 0                  0, 0
+``lvs``                                   pass                  pass                  pass                  pass                  pass
+added, removed, resized, moved; nets                            6, 0, 33, 0; 86       4, 2, 0, 0; 10        299, 0, 0, 0; 54      0, 0, 0, 0; 12
+SLVT share (``vt-share``)                 9.9% (2485 of 25223)  9.9% (2498 of 25229)  9.9% (2500 of 25231)  9.8% (2500 of 25530)  9.8% (2500 of 25530)
+scan chains (``scan-flush``)              4 chains, 4,080       4 chains, 4,080       4 chains, 4,080       4 chains, 4,080       4 chains, 4,080
+                                          flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong
+clock arrival, largest move                                                           2.3 ps                0.13 ps               0.03 ps
+lattice, worst distance                                                                                     22.52 um              26.24 um
+decaps, cells and area                                                                                      23,255, 5161.466 um2  23,255, 5161.466 um2
+========================================  ====================  ====================  ====================  ====================  ====================
+
+``ulc_top``:
+
+========================================  ====================  ====================  ====================  ====================  ====================
+figure                                    rev A                 rev B                 rev C                 rev D                 rev E
+========================================  ====================  ====================  ====================  ====================  ====================
+setup, SS ``shift``                       0.226321 ns           0.226343 ns           0.226211 ns           0.226628 ns           0.226082 ns
+static IR drop                            0.799%                0.826%                0.480%                0.479%                0.479%
+lines, branches covered                   100.00%, 99.79%       100.00%, 99.79%       100.00%, 99.79%       100.00%, 99.79%       100.00%, 99.79%
+mutants, control mutants caught           93.33%, 85.00%        93.33%, 85.00%        93.33%, 85.00%        93.33%, 85.00%        93.33%, 85.00%
+placed cells                              39,832                39,834                39,842                40,336                40,336
+utilization                               81.79%                81.79%                81.80%                81.90%                81.90%
+DRC, routing violations                   0, 0                  0, 0                  0, 0                  0, 0                  0, 0
+``lvs``                                   pass                  pass                  pass                  pass                  pass
+logic cells of all levels                 117,318               117,318               118,693               118,693               118,706
+added, removed, resized, moved; nets                            2, 0, 19, 1; 48       14, 6, 0, 0; 100      494, 0, 0, 0; 140     0, 0, 0, 0; 18
+SLVT share (``vt-share``)                 8.9% (3536 of 39832)  8.9% (3546 of 39834)  8.9% (3552 of 39842)  8.8% (3552 of 40336)  8.8% (3552 of 40336)
+scan chains (``scan-flush``)              20 chains, 21,768     20 chains, 21,768     20 chains, 21,768     20 chains, 21,768     20 chains, 21,768
+                                          flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong
+clock arrival, largest move                                                           6.7 ps                0.10 ps               0.04 ps
+lattice, worst distance                                                                                     23.00 um              30.35 um
+decaps, cells and area                                                                                      34,591, 7667.943 um2  34,591, 7667.943 um2
+flat setup SS, hold FF (``flat-timing``)  0.0661, 0.0086 ns     0.0393, 0.0110 ns     0.0358, 0.0102 ns     0.0355, 0.0102 ns     0.0355, 0.0102 ns
+largest difference (``port-clocks``)      17.15 ps              17.14 ps              17.14 ps              17.12 ps              17.12 ps
+VDD, VSS of both levels (``ir-split``)    0.92%, 0.93%          0.95%, 0.97%          0.67%, 0.66%          0.67%, 0.67%          0.67%, 0.67%
+========================================  ====================  ====================  ====================  ====================  ====================
+
+The clock arrival row gives the largest move of an SRAM's or a port
+register's late or early clock at SS or FF against the revision before (rev
+C: SRAMs only, its limit 5 ps; rev D and rev E: 1 ps). The lattice row gives
+rev D's worst distance of a site to a cluster and rev E's worst distance to a
+free spare of each kind. Every own check passed except ``revc-arrivals-top``.
+
+The steps' times in that run: ``signoff-pol`` 570 s and ``signoff-top``
+1,218 s for rev A (430 to 511 s and 814 to 1,012 s for the later revisions),
+``scan-flush`` 263 to 298 s a revision, and ``handoff`` 869 s for the five
+packages.
+
 Not checked
 -----------
 
