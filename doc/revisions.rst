@@ -2,16 +2,17 @@ weisshorn-ulc revisions
 =======================
 
 weisshorn-ulc is delivered in five revisions of both levels, the partition
-``ulc_pol`` and the top ``ulc_top``. Rev A and rev B are the two that the
-requirements deliver: rev A runs ``clk`` at 983.04 MHz (1.01725 ns), and rev B
-at 1,031.25 MHz (0.96969 ns), the fronthaul's 25.78125 Gb/s line clock divided
-by 25. Rev C, rev D and rev E keep rev B's clock. Each revision after rev A is
-made on the routed databases of the one before it by a stage in ``eco/``, so
-``make signoff`` rebuilds all five from the RTL frozen at commit 1796646. Each
-revision has a sign-off configuration for each level (``signoff/ulc_pol.toml``
-and ``signoff/ulc_top.toml`` for rev A, ``signoff/ulc_pol_revb.toml`` and so
-on), with the specification's limits, its own goals and, from rev B on, a
-``[frozen]`` table, and a hand-off package of its own (``make handoff``).
+``ulc_pol`` and the top ``ulc_top``. Rev A and rev B are the two revisions that
+the block is built for. Rev A runs ``clk`` at 983.04 MHz (1.01725 ns), and rev
+B at 1,031.25 MHz (0.96969 ns), the fronthaul's 25.78125 Gb/s line clock
+divided by 25. Rev C, rev D and rev E keep rev B's clock. Each revision after
+rev A is made on the routed databases of the one before it by a stage in
+``eco/``, so ``make signoff`` rebuilds all five from the RTL frozen at commit
+1796646. Each revision has a sign-off configuration for each level
+(``signoff/ulc_pol.toml`` and ``signoff/ulc_top.toml`` for rev A,
+``signoff/ulc_pol_revb.toml`` and so on), with the specification's limits, its
+own goals and, from rev B on, a ``[frozen]`` table, and a hand-off package of
+its own (``make handoff``).
 
 ========  ============  ======================================  ===============================================
 revision  ``clk``       change                                  allowed
@@ -39,7 +40,7 @@ same revision (integration notes, section Revisions).
 Rev A
 -----
 
-Rev A is the design built from the frozen RTL to GDS and views: the partition
+Rev A is the design built from the frozen RTL to GDS and views. The partition
 is hardened once and placed four times in the top, and the top is built on the
 routed partition's views (the Physical flow and the Clock tree, routing and
 hand-off documents). It is timed at 1.01725 ns with an SLVT share of at most
@@ -52,22 +53,22 @@ Rev B was reached by one timing ECO round at each level on rev A's routed
 databases (Physical flow, section Timing ECO, and the run records "Rev B,
 partition round 1" and "Rev B, top round 1"). The RTL, outline, pins, macros,
 power grid and clock tree stay as rev A has them. Each round's netlist is
-proved equivalent to rev A's final netlist, and each level is signed off at
-0.96969 ns under the SLVT cap of 32%. The ECO scripts go with rev B's
-hand-off package.
+proved equivalent to rev A's final netlist, and each level is checked by the
+sign-off command at 0.96969 ns under the SLVT cap of 32%. The ECO scripts go
+with rev B's hand-off package.
 
 Rev C
 -----
 
 Rev C gates the clock of each SRAM with its chip enable, because the SRAM's
 Liberty charges the same energy on each rising clock edge whatever its enable
-is. The frozen RTL stays as it is: make applies the patch
-``eco/revc_sram_clock_gate.patch`` to a copy, and a functional ECO replaces
-the buffer in front of each SRAM clock pin by a clock gate on rev B's routed
+is. The frozen RTL stays as it is. Make applies the patch
+``eco/revc_sram_clock_gate.patch`` to a copy, and a functional ECO replaces the
+buffer in front of each SRAM clock pin by a clock gate on rev B's routed
 databases. Each rev C netlist is proved equivalent to the patched RTL. The
 workload's power at TT falls from 16.0 to 10.5 mW in the partition and from
-94.8 to 55.9 mW at the top with its partitions, against goals of 11.0 and
-60.0 mW (specification, section Rev C: SRAM clock gating).
+94.8 to 55.9 mW at the top with its partitions, against goals of 11.0 and 60.0
+mW (specification, section Rev C: SRAM clock gating).
 
 Rev D
 -----
@@ -86,24 +87,24 @@ Rev E
 Rev E adds the read-only register ``REV`` at address 0x03 of every ring node.
 Its bits 3:0 read the level's metal revision, 1 at rev E, and rev A to rev D
 read 0 there. The register is built from rev D's spare cells by a metal-only
-ECO that adds, removes, resizes and moves no cell: 5 spares in the partition
-and 7 at the top are rewired. The RTL change is a second patch on rev C's
-patched copy, with a patch of the benches beside it. The change keeps to the
-five masks M1 to M3 and V1 to V2 at both levels, and the configurations freeze
-V3, M4 and every layer above (specification, section Rev E: metal revision
-register; run record "Rev E on five masks and release 1.5").
+ECO that adds, removes, resizes and moves no cell. It rewires 5 spares in the
+partition and 7 at the top. The RTL change is a second patch on rev C's patched
+copy, with a patch of the benches beside it. The change keeps to the five masks
+M1 to M3 and V1 to V2 at both levels, and the configurations freeze V3, M4 and
+every layer above (specification, section Rev E: metal revision register; run
+record "Rev E on five masks and release 1.5").
 
 Results
 -------
 
 The figures are from the ``make signoff`` run of release 1.5 on a clean
-checkout of commit 3e10590: the sign-off command's figures in
-``runs/signoff.csv`` and the own checks named in the source column. The
-figures that ``runs/signoff.csv`` does not hold are quoted in run record "Rev
-E on five masks and release 1.5", section Figures beyond the record.
-Rev A is timed at 1.01725 ns and rev B to rev E at 0.96969 ns. Power and IR
-drop rest on typical-only SRAM views and are estimates. Rev A to rev D came
-out with release 1.4's figures.
+checkout of commit 3e10590, with the sign-off command's figures in
+``runs/signoff.csv`` and the own checks named in the source column. The figures
+that ``runs/signoff.csv`` does not hold are quoted in run record "Rev E on five
+masks and release 1.5", section Figures beyond the record. Rev A is timed at
+1.01725 ns and rev B to rev E at 0.96969 ns. Power and IR drop rest on typical-
+only SRAM views and are estimates. Rev A to rev D came out with release 1.4's
+figures.
 
 ``ulc_pol``, the figures of one partition:
 
@@ -151,18 +152,18 @@ clock arrivals                rev C's SRAMs within 5                            
                               registers too
 spare clusters                25 um lattice over the                                                   23 clusters of   as rev D; 5        ``make
                               core, every site within                                                  13 cells, every  spares used,       spare-lattice-pol``,
-                              25 um                                                                    site within      every site within  ``spare-lattice-reve-pol``
-                                                                                                       22.5 um          26.2 um of a free
-                                                                                                                        spare of each
+                              25 um; rev E every site                                                  site within      every site within  ``spare-lattice-reve-pol``
+                              within 50 um of a free                                                   22.5 um          26.2 um of a free
+                              spare of each kind                                                                        spare of each
                                                                                                                         kind
 decap fill                    every gap that a decap                                                   23,255 cells,    23,255 cells,      ``make decap-count-pol``,
                               fits; count kept by                                                      5,161.5 um2      equal to rev D     ``decap-count-reve-pol``
                               later stages
 throughput                    54.0 M/s, at most 18      18 cycles,     18 cycles,     18 cycles, 57.3  18 cycles, 57.3  18 cycles, 57.3    bench workload run
                               cycles                    54.6 M/s       57.3 M/s       M/s              M/s              M/s
-cells                         about 25,000, met with    21,854         25,229 routed  22,068           25,530 routed    22,130             sign-off ``size``,
-                              ``N_CMUL`` = 2            synthesized,                  synthesized                       synthesized from   ``placement``
-                                                        25,223 routed                 from the                          the rev E RTL,
+cells                         about 25,000, also the    21,854         25,229 routed  22,068           25,530 routed    22,130             sign-off ``size``,
+                              plan at freeze            synthesized,                  synthesized                       synthesized from   ``placement``
+                              (``N_CMUL`` = 2)          25,223 routed                 from the                          the rev E RTL,
                                                                                       patched RTL,                      25,530 routed
                                                                                       25,231 routed
 SLVT share                    at most 32%, 28% at rev   9.9%           9.9%           9.9%             9.8%             9.8%               ``make vt-share``,
@@ -255,18 +256,18 @@ clock arrivals                rev C's SRAMs within 5                            
                                                                                       within 4.0 ps
 spare clusters                25 um lattice over the                                                   38 clusters in   as rev D; 7        ``make
                               band, every site within                                                  the band, every  spares used,       spare-lattice-top``,
-                              25 um                                                                    site within      every site within  ``spare-lattice-reve-top``
-                                                                                                       23.0 um          30.4 um of a free
-                                                                                                                        spare of each
+                              25 um; rev E every site                                                  site within      every site within  ``spare-lattice-reve-top``
+                              within 50 um of a free                                                   23.0 um          30.4 um of a free
+                              spare of each kind                                                                        spare of each
                                                                                                                         kind
 decap fill                    every gap that a decap                                                   34,591 cells,    34,591 cells,      ``make decap-count-top``,
                               fits; count kept by                                                      7,667.9 um2      equal to rev D     ``decap-count-reve-top``
                               later stages
 throughput                    54.0 M/s, at most 18      18 cycles,     18 cycles,     18 cycles, 57.3  18 cycles, 57.3  18 cycles, 57.3    bench workload run
                               cycles                    54.6 M/s       57.3 M/s       M/s              M/s              M/s
-own cells                     about 16,000; the plan    29,932         39,834 routed  30,451           40,336 routed    30,216             sign-off ``size``,
-                              at freeze takes the       synthesized,                  synthesized                       synthesized from   ``placement``
-                              measured size             39,832 routed                 from the                          the rev E RTL,
+own cells                     about 16,000; plan at     29,932         39,834 routed  30,451           40,336 routed    30,216             sign-off ``size``,
+                              freeze 40,000 placed      synthesized,                  synthesized                       synthesized from   ``placement``
+                                                        39,832 routed                 from the                          the rev E RTL,
                                                                                       patched RTL,                      40,336 routed
                                                                                       39,842 routed
 logic cells of all levels     about 116,000             117,318        117,318        118,693          118,693          118,706            sign-off ``levels``
@@ -326,8 +327,14 @@ No level of any revision is signed off. In the release 1.5 run the sign-off
 command gave SIGNOFF OPEN for all ten configurations: ``ulc_pol`` at every
 revision on its mutant score alone (25 of 30, 26 needed), and ``ulc_top`` at
 every revision on its ``levels`` check alone, which stays open while the
-partition is open. Every other check of the command passes at every level.
-Each open item is listed in ``signoff/pending`` with its figure.
+partition is open. Every other check of the command passed or had nothing to
+judge. The command gave N/A, with its reason, for ``antenna`` (the kit has no
+antenna rules), ``frozen`` at rev A (nothing is frozen), ``levels`` at the
+partition (it holds no hardened block), ``rebuilt`` and ``faults`` (none
+listed), ``record`` (figures written, not compared) and ``lock``, which found
+no copy of the specification's locked files beside the release checkout.
+``signoff lock`` compares them in development, and it passed there. Each open
+item is listed in ``signoff/pending`` with its figure.
 
 - ``ulc_pol:mutants:all`` and ``ulc_pol_revb:mutants:all``: 25 of 30 mutants
   caught, 26 needed. Both revisions have the frozen RTL and the same draw. The
@@ -359,7 +366,7 @@ Each open item is listed in ``signoff/pending`` with its figure.
   SRAM loses more than 6 ps of slack, and all timing passes.
 
 The release 1.5 run tried the "tool:" rows again, and the command's proof
-limits were unchanged: its proof command lines in
+limits were unchanged. Its proof command lines in
 ``build/signoff/ulc_pol/mutants/proofs`` carry ``--cpu=20`` (53 proofs) and
 ``--cpu=12`` (15 RAM-pin proofs). Every own check passes but
 ``revc-arrivals-top``.
@@ -416,17 +423,19 @@ before, and rev E its views against rev D's and the wire that it adds and
 removes (``make reve-wires-pol`` and ``-top``, from the DEFs).
 
 ``make ci`` applies the rev C patch and runs the rev C benches of both levels
-(rev D's are the same), applies the rev E patches and runs the rev E benches
-of both levels, validates the rev D and rev E configurations and runs the bad
+(rev D's are the same), applies the rev E patches and runs the rev E benches of
+both levels, validates the rev D and rev E configurations and runs the bad
 cases of rev D's and rev E's own checks. ``make signoff`` rebuilds both levels
 from a clean checkout to GDS and views, applies the rev B ECO rounds, the rev C
-clock-gate ECO, the rev D spare-cell stage and the rev E metal-only stage,
-runs the sign-off command on all ten configurations and every own check, and
-builds the five hand-off packages. In CI on a clean checkout of commit
-3ab10e3, the partition's step with the mutant draw (``signoff-pol-function``:
-design, bench, mutants and coverage) took 141 s (run record "Rev E on five
-masks and release 1.5"). ``patience = 4`` leaves that step's cost as it was,
-since the command does not apply the setting to its proofs.
+clock-gate ECO, the rev D spare-cell stage and the rev E metal-only stage, runs
+the sign-off command on all ten configurations and every own check, and builds
+the five hand-off packages. In CI on a clean checkout of commit 3ab10e3, the
+partition's step with the mutant draw (``signoff-pol-function``: design, bench,
+mutants and coverage) took 141 s (run record "Rev E on five masks and release
+1.5"). In CI on a clean clone of commit 70b155f, which passed 32 steps in 15
+minutes, that step took 130 s and the top's 259 s. ``patience = 4`` leaves that
+step's cost as it was, since the command does not apply the setting to its
+proofs.
 
 Hand-off packages
 -----------------
@@ -476,16 +485,17 @@ release  commit   tag       content                                 run        s
 Release 1.5 redoes rev E's route so that the metal-only change keeps to the
 five masks M1 to M3 and V1 to V2 at both levels, where release 1.4 changed M1
 to M5 and V1 to V4 in the partition and M1 to M4 and V1 to V3 at the top. Each
-changed net keeps every rev D wire that still serves it: a tapped net gains
-only a branch from the spare's input to its nearest M2 or M3 segment, and a
-tie net loses only the branch to each pin that a spare gave up. Rev E's
-function, spares, patches and benches, and everything of rev A to rev D, are
-as before. Its run built rev A of both levels from the RTL to GDS, applied the
-four later stages, ran the sign-off command whole on all ten configurations
-with ``--record`` and every own check on the five revisions, and built the
-five hand-off packages. The 11 open steps are the ten verdicts and
-``revc-arrivals-top``. Rev E's figures differ from release 1.4's only in the
-power's fifth digit and the wire length (-1 um and +5 um). Each release's run
-record is in ``runs/`` (run records "Release 1.0", "Rev C and release 1.1",
-"Rev D and release 1.2", "Rev E and release 1.3", "Release 1.4" and "Rev E on
-five masks and release 1.5").
+changed net keeps every rev D wire that still serves it. A tapped net gains
+only a branch from the spare's input to its nearest M2 or M3 segment, and a tie
+net loses only the branch to each pin that a spare gave up. Rev E's function,
+spares, patches and benches, and everything of rev A to rev D, are as before.
+Its run built rev A of both levels from the RTL to GDS, applied the four later
+stages, ran the sign-off command whole on all ten configurations with
+``--record`` and every own check on the five revisions, and built the five
+hand-off packages. The 11 open steps are the ten verdicts and ``revc-arrivals-
+top``. Of rev E's rows in ``runs/signoff.csv``, only the power's fifth digit
+and the wire length (-1 um and +5 um) differ from release 1.4's, while the
+route's masks, wire and arrivals changed as the run record gives them. Each
+release's run record is in ``runs/`` (run records "Release 1.0", "Rev C and
+release 1.1", "Rev D and release 1.2", "Rev E and release 1.3", "Release 1.4"
+and "Rev E on five masks and release 1.5").

@@ -105,8 +105,7 @@ longest new wire             20.871 um, ``_22103_``  17.280 um, ``_22103_``  27.
                                                                              ``reve_address_top``    ``reve_address_top``
 setup, SS ``func``           +42.9 ps                +42.9 ps                +47.2 ps                +47.2 ps
 hold, FF ``func``            +9.2 ps                 +9.2 ps                 +10.3 ps                +10.3 ps
-clock arrivals against       0.06 ps                 0.03 ps                 0.06 ps                 0.04 ps
-rev D, largest
+largest clock arrival move   0.06 ps                 0.03 ps                 0.06 ps                 0.04 ps
 ===========================  ======================  ======================  ======================  ======================
 
 In the partition the new route keeps 69 of the tie net's 97 elements and takes
@@ -232,12 +231,14 @@ utilization                               54.80%                54.80%          
 DRC, routing violations                   0, 0                  0, 0                  0, 0                  0, 0                  0, 0
 ``lvs``                                   pass                  pass                  pass                  pass                  pass
 added, removed, resized, moved; nets                            6, 0, 33, 0; 86       4, 2, 0, 0; 10        299, 0, 0, 0; 54      0, 0, 0, 0; 12
-SLVT share (``vt-share``)                 9.9% (2485 of 25223)  9.9% (2498 of 25229)  9.9% (2500 of 25231)  9.8% (2500 of 25530)  9.8% (2500 of 25530)
+SLVT share (``vt-share``)                 9.9% (2,485 of        9.9% (2,498 of        9.9% (2,500 of        9.8% (2,500 of        9.8% (2,500 of
+                                          25,223)               25,229)               25,231)               25,530)               25,530)
 scan chains (``scan-flush``)              4 chains, 4,080       4 chains, 4,080       4 chains, 4,080       4 chains, 4,080       4 chains, 4,080
                                           flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong
 clock arrival, largest move                                                           2.3 ps                0.13 ps               0.03 ps
 lattice, worst distance                                                                                     22.52 um              26.24 um
-decaps, cells and area                                                                                      23,255, 5161.466 um2  23,255, 5161.466 um2
+decaps, cells and area                                                                                      23,255, 5,161.466     23,255, 5,161.466
+                                                                                                            um2                   um2
 ========================================  ====================  ====================  ====================  ====================  ====================
 
 ``ulc_top``:
@@ -255,27 +256,29 @@ DRC, routing violations                   0, 0                  0, 0            
 ``lvs``                                   pass                  pass                  pass                  pass                  pass
 logic cells of all levels                 117,318               117,318               118,693               118,693               118,706
 added, removed, resized, moved; nets                            2, 0, 19, 1; 48       14, 6, 0, 0; 100      494, 0, 0, 0; 140     0, 0, 0, 0; 18
-SLVT share (``vt-share``)                 8.9% (3536 of 39832)  8.9% (3546 of 39834)  8.9% (3552 of 39842)  8.8% (3552 of 40336)  8.8% (3552 of 40336)
+SLVT share (``vt-share``)                 8.9% (3,536 of        8.9% (3,546 of        8.9% (3,552 of        8.8% (3,552 of        8.8% (3,552 of
+                                          39,832)               39,834)               39,842)               40,336)               40,336)
 scan chains (``scan-flush``)              20 chains, 21,768     20 chains, 21,768     20 chains, 21,768     20 chains, 21,768     20 chains, 21,768
                                           flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong        flops, 0 wrong
 clock arrival, largest move                                                           6.7 ps                0.10 ps               0.04 ps
 lattice, worst distance                                                                                     23.00 um              30.35 um
-decaps, cells and area                                                                                      34,591, 7667.943 um2  34,591, 7667.943 um2
+decaps, cells and area                                                                                      34,591, 7,667.943     34,591, 7,667.943
+                                                                                                            um2                   um2
 flat setup SS, hold FF (``flat-timing``)  0.0661, 0.0086 ns     0.0393, 0.0110 ns     0.0358, 0.0102 ns     0.0355, 0.0102 ns     0.0355, 0.0102 ns
 largest difference (``port-clocks``)      17.15 ps              17.14 ps              17.14 ps              17.12 ps              17.12 ps
 VDD, VSS of both levels (``ir-split``)    0.92%, 0.93%          0.95%, 0.97%          0.67%, 0.66%          0.67%, 0.67%          0.67%, 0.67%
 ========================================  ====================  ====================  ====================  ====================  ====================
 
-The clock arrival row gives the largest move of an SRAM's or a port
-register's late or early clock at SS or FF against the revision before (rev
-C: SRAMs only, its limit 5 ps; rev D and rev E: 1 ps). The lattice row gives
-rev D's worst distance of a site to a cluster and rev E's worst distance to a
-free spare of each kind. Every own check passed except ``revc-arrivals-top``.
+The clock arrival row gives the largest move of an SRAM's or a port register's
+late or early clock at SS or FF against the revision before. Rev C's check
+compares the SRAMs alone, with a limit of 5 ps, and rev D's and rev E's compare
+the port registers too, with a limit of 1 ps. The lattice row gives rev D's
+worst distance of a site to a cluster and rev E's worst distance to a free
+spare of each kind. Every own check passed except ``revc-arrivals-top``.
 
-The steps' times in that run: ``signoff-pol`` 570 s and ``signoff-top``
-1,218 s for rev A (430 to 511 s and 814 to 1,012 s for the later revisions),
-``scan-flush`` 263 to 298 s a revision, and ``handoff`` 869 s for the five
-packages.
+In that run ``signoff-pol`` took 570 s and ``signoff-top`` 1,218 s for rev A
+(430 to 511 s and 814 to 1,012 s for the later revisions), ``scan-flush`` 263
+to 298 s a revision, and ``handoff`` 869 s for the five packages.
 
 Not checked
 -----------

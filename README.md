@@ -7,11 +7,12 @@ group, apply a slot-frozen eigenbeam and track the dominant eigenvector of
 every 8-PRB subband with a rank-one PAST recursion. The top level `ulc_top`
 pairs the two polarization beams of each group, accumulates their 2x2
 correlation per subband and slot, and solves and applies a regularized 2x2
-MMSE combiner. The requirements deliver two revisions: rev A at 983.04 MHz,
+MMSE combiner. The block is delivered in two revisions, rev A at 983.04 MHz,
 and rev B at 1,031.25 MHz, reached by one timing ECO round on rev A's routed
 databases at each level. Rev C (SRAM clocks gated by their chip enables), rev
-D (spare cells and decap fill) and rev E (a metal-only revision register) are
-built on rev B and are described in [doc/revisions.rst](doc/revisions.rst).
+D (spare cells and decap fill) and rev E (a metal-only revision register)
+follow, each built on the routed databases of the revision before, and are
+described in [doc/revisions.rst](doc/revisions.rst).
 
 ![Routed top level: the four partitions in a row over the band of the top's logic and SRAMs, cells coloured by unit](doc/layout_top.png)
 
@@ -20,10 +21,10 @@ The routed top, 523.6 x 144.7 um, with its cells coloured by unit (rev A).
 ## Targets and results
 
 Figures are from the `make signoff` run of release 1.5 (commit 3e10590, tag
-`v1.5`) on a clean checkout: the sign-off command's figures, recorded in
+`v1.5`) on a clean checkout. The sign-off command's figures are recorded in
 `runs/signoff.csv` and in run record "Rev E on five masks and release 1.5",
-and the own checks named in the source column. Rev A is timed at 1.01725 ns,
-rev B at 0.96969 ns.
+and the own checks are named in the source column. Rev A is timed at 1.01725
+ns, rev B at 0.96969 ns.
 
 | target | required | `ulc_pol` rev A | `ulc_pol` rev B | `ulc_top` rev A | `ulc_top` rev B | source |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -34,11 +35,11 @@ rev B at 0.96969 ns.
 | flat timing of both levels | no negative slack | | | setup +66.1, hold +8.6 ps | setup +39.3, hold +11.0 ps | `make flat-timing`, `flat-timing-revb` |
 | ECO cells touched | at most 4% of rev A's | | 39 (0.15%): 6 added, 33 resized | | 22 (0.06%): 2 added, 19 resized, 1 moved | sign-off `frozen` |
 | ECO netlist | proved against rev A's | | proved | | proved | `make equiv-revb-pol`, `-top` |
-| frozen RTL, outline, pins, macros, grid, clock tree | unchanged | | 0 changes | | 0 changes | sign-off `frozen` |
+| frozen ports, logic, clock tree, pins, pin order, outline | unchanged | | 0 changes | | 0 changes | sign-off `frozen` |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | bench workload |
-| cells | about 25,000 a partition, 16,000 own at the top, 116,000 in all | 21,854 synthesized, 25,223 routed | 25,229 routed | 29,932 own synthesized, 39,832 routed; 117,318 in all | 39,834 routed; 117,318 in all | sign-off `size`, `levels` |
+| cells | about 25,000 a partition, 16,000 own at the top, 116,000 in all | 21,854 synthesized, 25,223 routed | 25,229 routed | 29,932 own synthesized, 39,832 routed; 117,318 in all | 39,834 routed; 117,318 in all | sign-off `size`, `placement`, `levels` |
 | SLVT share | at most 32% (28% at rev A) | 9.9% | 9.9% | 8.9% | 8.9% | `make vt-share`, `vt-share-revb` |
-| outline | partition about square, top about 4:1, channels at most 10 um | 123.876 x 106.92 um, 52.3% at the floorplan | the same | 523.584 x 144.72 um, 3.62:1, channels 8.316 um | the same | sign-off goals, floorplan check |
+| outline | partition about square, top about 4:1, channels at most 10 um | 123.876 x 106.92 um, 52.3% at the floorplan | the same | 523.584 x 144.72 um, 3.62:1, channels 8.316 um | the same | sign-off goals, floorplan check, integration notes |
 | static IR drop, estimate | 1.5% a level, 3% a rail for both | 0.28% | 0.29% | 0.80%; both levels 0.92% (VDD), 0.93% (VSS) | 0.83%; 0.95%, 0.97% | sign-off, `make ir-split` |
 | port-register clocks | within 30 ps across the pins | | | 17.1 ps | 17.1 ps | `make port-clocks` |
 | DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | sign-off |
@@ -52,25 +53,27 @@ rev B at 0.96969 ns.
 
 The design is **not signed off**. In the release 1.5 run the sign-off command
 gave SIGNOFF OPEN at both levels of every revision, and every other check of
-the command passed at every level. The partition is open on its mutant score
-alone, 25 of 30 caught where 26 are needed. Its pending row starts with
-"tool:", because the command runs its mutant proofs under fixed CPU limits
-that `patience` does not lengthen. The proofs rerun outside the sign-off with
-longer limits are in run record "Mutants". The top is open on its `levels`
-check alone, which stays open while the partition is. Of the own checks, only
-`revc-arrivals-top` fails: in rev C one SRAM clock arrives 5.7 ps after rev
-B's against 5 ps. The open items are listed in `signoff/pending`, the runs in
-`runs/`, and rev C to rev E's figures, the caveats and the earlier releases in
+the command passed or had nothing to judge (each such N/A is listed in
+doc/revisions.rst). The partition is open on its mutant score alone, 25 of 30
+caught where 26 are needed. Its pending row starts with "tool:", because the
+command runs its mutant proofs under fixed CPU limits that `patience` does not
+lengthen. The proofs rerun outside the sign-off with longer limits are in run
+record "Mutants". The top is open on its `levels` check alone, which stays
+open while the partition is. Of the own checks, only `revc-arrivals-top`
+fails, since in rev C one SRAM clock arrives 5.7 ps after rev B's against 5
+ps. The open items are listed in `signoff/pending`, the runs in `runs/`, and
+rev C to rev E's figures, the caveats and the earlier releases in
 [doc/revisions.rst](doc/revisions.rst).
 
 ## Use
 
-The test command is `make ci`, which CI runs through `.ci/run` (17 and 18
-minutes on 8 threads beside a release run, run records "Release 1.4" and
-"Rev E on five masks and release 1.5"). `make signoff` rebuilds every level
-of the five revisions from a clean checkout to GDS, runs the sign-off command
-and every own check, and builds the hand-off packages (175 minutes on 8 threads
-in release 1.5's run). It fails until the design is signed off. `make handoff`
+The test command is `make ci`, which CI runs through `.ci/run` (15 minutes on
+8 threads with an empty HOME on a clean clone of commit 70b155f, and 17 and 18
+minutes beside a release run in run records "Release 1.4" and "Rev E on five
+masks and release 1.5"). `make signoff` rebuilds every level of the five
+revisions from a clean checkout to GDS, runs the sign-off command and every
+own check, and builds the hand-off packages (175 minutes on 8 threads in
+release 1.5's run). It fails until the design is signed off. `make handoff`
 builds the packages from the last `make signoff` (869 s in that run).
 `make place-pol` and `make place-top` run a level through global placement,
 `make bench` runs both benches in both simulators, and `make cases`
