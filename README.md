@@ -62,8 +62,15 @@ record "Mutants". The top is open on its `levels` check alone, which stays
 open while the partition is. Of the own checks, only `revc-arrivals-top`
 fails, since in rev C one SRAM clock arrives 5.7 ps after rev B's against 5
 ps. The open items are listed in `signoff/pending`, the runs in `runs/`, and
-rev C to rev E's figures, the caveats and the earlier releases in
-[doc/revisions.rst](doc/revisions.rst).
+rev C to rev E's figures, the caveats and the earlier releases in [doc/revisions.rst](doc/revisions.rst).
+
+Every figure here and in doc/revisions.rst was read against its source, the
+release 1.5 run's reports and logs or the run record named. Three figures of
+earlier versions of this README could not be traced to a kept log or record
+and were left out: a lower `make ci` time of 11 minutes, a time of 285 s for
+the top's CI step on commit 3ab10e3, and a plan of 30,000 synthesized cells
+for the top's own logic. Rev D's decap areas, rounded twice before to 5,162
+and 7,668 um2, are now given as measured, 5,161.5 and 7,667.9 um2.
 
 ## Use
 
