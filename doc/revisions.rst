@@ -469,18 +469,18 @@ Releases
 Each release is one clean ``make signoff`` run on 8 threads with
 ``--record``, whose figures go to ``runs/signoff.csv`` and a run record.
 
-=======  =======  ========  ======================================  =========  ================
-release  commit   tag       content                                 run        steps passed,
-                                                                                open
-=======  =======  ========  ======================================  =========  ================
-1.0      0ad0cd2  ``v1.0``  rev A and rev B                         54 min     23, 4
-1.1      94256e0  ``v1.1``  rev C added                             77 min     35, 7
-1.2      87ed967  ``v1.2``  rev D added                             117 min    54, 9
-1.3      b66e82b  ``v1.3``  rev E added                             150 min    73, 11
-1.4      eb3ad78  ``v1.4``  ``patience = 4`` in the partition       157 min    73, 11
-                            configurations
-1.5      3e10590  ``v1.5``  rev E's route on M1 to M3 and V1 to V2  175 min    75, 11
-=======  =======  ========  ======================================  =========  ================
+=======  =======  ======================================  =========  ================
+release  commit   content                                 run        steps passed,
+                                                                      open
+=======  =======  ======================================  =========  ================
+1.0      0ad0cd2  rev A and rev B                         54 min     23, 4
+1.1      94256e0  rev C added                             77 min     35, 7
+1.2      87ed967  rev D added                             117 min    54, 9
+1.3      b66e82b  rev E added                             150 min    73, 11
+1.4      eb3ad78  ``patience = 4`` in the partition       157 min    73, 11
+                  configurations
+1.5      3e10590  rev E's route on M1 to M3 and V1 to V2  175 min    75, 11
+=======  =======  ======================================  =========  ================
 
 Release 1.5 redoes rev E's route so that the metal-only change keeps to the
 five masks M1 to M3 and V1 to V2 at both levels, where release 1.4 changed M1

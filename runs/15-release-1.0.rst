@@ -1,16 +1,16 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0ad0cd2, tagged ``v1.0``. ``make signoff`` ran once on
-a clean checkout of it, with 8 threads and an empty home folder, in 54
-minutes. It built rev A of both levels from the RTL to GDS and views, ran the
-sign-off command whole on ``ulc_pol`` and ``ulc_top`` with ``--record``,
-applied round 1 of the rev B ECO to each level (runs 13 and 14), proved each
-round's netlist equal to rev A's final netlist, signed off ``ulc_pol_revb``
-and ``ulc_top_revb`` whole with ``--record``, ran every own check on both
-revisions and built the hand-off packages of both. 23 steps passed and 4 stayed
-open: the four sign-off verdicts, which are SIGNOFF OPEN. ``runs/signoff.csv``
-now holds the rev B figures too.
+Release 1.0 is commit 0ad0cd2. ``make signoff`` ran once on a clean checkout of
+it, with 8 threads and an empty home folder, in 54 minutes. It built rev A of
+both levels from the RTL to GDS and views, ran the sign-off command whole on
+``ulc_pol`` and ``ulc_top`` with ``--record``, applied round 1 of the rev B ECO
+to each level (runs 13 and 14), proved each round's netlist equal to rev A's
+final netlist, ran the sign-off command whole on ``ulc_pol_revb`` and
+``ulc_top_revb`` with ``--record``, ran every own check on both revisions and
+built the hand-off packages of both. 23 steps passed and 4 stayed open: the
+four sign-off verdicts, which are SIGNOFF OPEN. ``runs/signoff.csv`` now holds
+the rev B figures too.
 
 Rev A's layouts have the same sums as in the closure run (run 12), and rev B's
 the same as those of runs 13 and 14, so those records' figures stand.

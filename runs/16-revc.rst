@@ -186,16 +186,16 @@ configured 2.0 and 1.0 mW per SRAM, which gating does not change.
 Release 1.1
 -----------
 
-Release 1.1 is commit 94256e0, tagged ``v1.1``. ``make signoff`` ran once on a
-clean checkout of it, with 8 threads and an empty home folder, in 77 minutes.
-It built rev A of both levels from the RTL to GDS, applied rev B's rounds and
-rev C's ECO, ran the sign-off command whole with ``--record`` on the six
-configurations, ran every own check on the three revisions and built the three
-hand-off packages. 35 steps passed and 7 stayed open: the six sign-off verdicts,
-which are SIGNOFF OPEN on listed rows alone, and ``revc-arrivals-top``, which
-is listed. ``signoff run --record`` left ``runs/signoff.csv`` as it was, so
-every recorded figure repeated. Rev A's and rev B's final DEF and netlists
-have the same SHA-256 sums as in release 1.0.
+Release 1.1 is commit 94256e0. ``make signoff`` ran once on a clean checkout of
+it, with 8 threads and an empty home folder, in 77 minutes. It built rev A of
+both levels from the RTL to GDS, applied rev B's rounds and rev C's ECO, ran
+the sign-off command whole with ``--record`` on the six configurations, ran
+every own check on the three revisions and built the three hand-off packages.
+35 steps passed and 7 stayed open: the six sign-off verdicts, which are SIGNOFF
+OPEN on listed rows alone, and ``revc-arrivals-top``, which is listed.
+``signoff run --record`` left ``runs/signoff.csv`` as it was, so every recorded
+figure repeated. Rev A's and rev B's final DEF and netlists have the same
+SHA-256 sums as in release 1.0.
 
 =================  ==============================  =============================================
 configuration      verdict                         open

@@ -20,8 +20,8 @@ The routed top, 523.6 x 144.7 um, with its cells coloured by unit (rev A).
 
 ## Targets and results
 
-Figures are from the `make signoff` run of release 1.5 (commit 3e10590, tag
-`v1.5`) on a clean checkout. The sign-off command's figures are recorded in
+Figures are from the `make signoff` run of release 1.5 (commit 3e10590) on a
+clean checkout. The sign-off command's figures are recorded in
 `runs/signoff.csv` and in run record "Rev E on five masks and release 1.5",
 and the own checks are named in the source column. Rev A is timed at 1.01725
 ns, rev B at 0.96969 ns.
@@ -65,25 +65,18 @@ ps. The open items are listed in `signoff/pending`, the runs in `runs/`, and
 rev C to rev E's figures, the caveats and the earlier releases in [doc/revisions.rst](doc/revisions.rst).
 
 Every figure here and in doc/revisions.rst was read against its source, the
-release 1.5 run's reports and logs or the run record named. Three figures of
-earlier versions of this README could not be traced to a kept log or record
-and were left out: a lower `make ci` time of 11 minutes, a time of 285 s for
-the top's CI step on commit 3ab10e3, and a plan of 30,000 synthesized cells
-for the top's own logic. Rev D's decap areas, rounded twice before to 5,162
-and 7,668 um2, are now given as measured, 5,161.5 and 7,667.9 um2.
+release 1.5 run's reports and logs or the run record named.
 
 ## Use
 
-The test command is `make ci`, which CI runs through `.ci/run` (15 minutes on
-8 threads with an empty HOME on a clean clone of commit 70b155f, and 17 and 18
-minutes beside a release run in run records "Release 1.4" and "Rev E on five
-masks and release 1.5"). `make signoff` rebuilds every level of the five
-revisions from a clean checkout to GDS, runs the sign-off command and every
-own check, and builds the hand-off packages (175 minutes on 8 threads in
-release 1.5's run). It fails until the design is signed off. `make handoff`
-builds the packages from the last `make signoff` (869 s in that run).
-`make place-pol` and `make place-top` run a level through global placement,
-`make bench` runs both benches in both simulators, and `make cases`
+The test command is `make ci`, which CI runs through `.ci/run` (15 minutes on 8
+threads with an empty HOME on a clean clone of commit 70b155f). `make signoff`
+rebuilds every level of the five revisions from a clean checkout to GDS, runs
+the sign-off command and every own check, and builds the hand-off packages (175
+minutes on 8 threads in release 1.5's run). It fails until the design is signed
+off. `make handoff` builds the packages from the last `make signoff` (869 s in
+that run). `make place-pol` and `make place-top` run a level through global
+placement, `make bench` runs both benches in both simulators, and `make cases`
 regenerates the case files from the model. The other targets are listed in
 `doc/flow.rst` and `doc/verification.rst`.
 
