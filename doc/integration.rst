@@ -331,9 +331,10 @@ defines what each reset does alone and with the other.
 ==============  ============  ==============================================  ========================================
 reset           clock         minimum length                                  after release
 ==============  ============  ==============================================  ========================================
-``rst_n``       ``clk``       8 ``clk`` cycles low, with ``clk`` running      ``feN_ready`` rises within 300 ``clk``
-                                                                              cycles of the later release, with
-                                                                              ``ring_clk`` running
+``rst_n``       ``clk``       8 ``clk`` cycles low, with ``clk`` running      ``feN_ready`` rises after the later
+                                                                              release, within the time that the
+                                                                              interface specification gives
+                                                                              (section Resets)
 ``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles low, and 2 ``clk``        frames are taken from 8 ``ring_clk``
                               cycles where ``ring_clk`` is the faster clock   cycles after the top node's release
 ==============  ============  ==============================================  ========================================

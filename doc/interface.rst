@@ -44,7 +44,7 @@ port               dir   edge   function
 ``ring_out_sof``   out   west   first byte of a ring frame
 =================  ====  =====  ===============================================
 
-The parameter ``N_CMUL`` (default 3) is the only parameter, and the top
+The parameter ``N_CMUL`` (2 to 4, default 2) is the only parameter, and the top
 instantiates the partition without overriding it.
 
 Input. A snapshot is four beats. Beat n carries column 2n in
@@ -134,11 +134,11 @@ Partition registers:
 address  name        kind  reset      function
 =======  ==========  ====  =========  ===============================================
 0x00     ``ID``      RO    0x0C01     node kind
-0x01     ``KEXP``    RW    5          forgetting exponent k in bits 3:0; a write below 1 stores 1, above 10 stores 10
+0x01     ``KEXP``    RW    5          forgetting exponent k in bits 3:0. A write below 1 stores 1 and one above 10 stores 10, the whole 16-bit word compared unsigned (0x0010 stores 10).
 0x02     ``P0``      RW    0x8000     initial P (1.0), used by the initialization after ``rst_n``
 0x03     ``REV``     RO    see below  metal revision of the partition in bits 3:0; bits 15:4 read zero
 0x08     ``TAGERR``  RO    0          snapshots discarded for bad tags, saturating at 0xFFFF
-0x09     ``STATUS``  RO    0          bit 0: initialized and ready for input
+0x09     ``STATUS``  RO    0          bit 0: initialization done, 1 from its end until the next ``rst_n`` (it does not follow ``fe_ready``). Bits 15:1 read zero.
 =======  ==========  ====  =========  ===============================================
 
 Top registers:
@@ -147,11 +147,11 @@ Top registers:
 address  name           kind  reset      function
 =======  =============  ====  =========  ==============================================
 0x00     ``ID``         RO    0x0C00     node kind
-0x01     ``RHO``        RW    3277       rho in units of 2^-15 (0.1); a write below 128 stores 128, above 32767 stores 32767
+0x01     ``RHO``        RW    3277       rho in units of 2^-15 (0.1). A write below 128 stores 128 and one above 32767 stores 32767, the whole 16-bit word compared unsigned (0xFFFF stores 32767).
 0x03     ``REV``        RO    see below  metal revision of the top level in bits 3:0; bits 15:4 read zero
 0x08     ``MISMATCH0``  RO    0          beams dropped by group 0's aligner, saturating at 0xFFFF
 0x09     ``MISMATCH1``  RO    0          beams dropped by group 1's aligner, saturating
-0x0A     ``STATUS``     RO    0          bit 0: initialized and ready for beams
+0x0A     ``STATUS``     RO    0          bit 0: the top's own initialization done, 1 from its end until the next ``rst_n`` (it does not follow the ready outputs). Bits 15:1 read zero.
 =======  =============  ====  =========  ==============================================
 
 ``REV`` is a constant of each level's layout, not a register that resets. It
@@ -172,12 +172,17 @@ write, or a request from the core after its reset, loads a held copy and raises
 a request level; the core takes the held copy when the synchronized request
 rises, raises its acknowledge, and the request falls once the acknowledge is
 seen. The status registers are refreshed the same way in the other direction,
-continuously, so a read returns a value at most a few microseconds old. Both
-handshakes hold at any ratio of ``ring_clk`` to ``clk``, because each side
-waits for the synchronized level of the other and never for a number of its
-own cycles. The core uses a new k or rho from the next slot boundary on, so a
-write that arrives 200 ``clk`` cycles before a slot boundary applies to the
-whole of the next slot.
+continuously. A read returns a value at most 12 ``ring_clk`` cycles plus 8
+``clk`` cycles old (about 128 ns at the rated clocks). This allows four cycles
+of the receiving clock for each of the five crossings from one sample of the
+core's status to the write of the next, one of them for the first synchronizer
+flop to resolve. Both handshakes hold at any ratio of ``ring_clk`` to ``clk``,
+because each side waits for the synchronized level of the other and never for
+a number of its own cycles. The core uses a new k or rho from the next slot
+boundary on, so a write that arrives 200 ``clk`` cycles before a slot boundary
+applies to the whole of the next slot. This figure and the ready times after a
+reset (section Resets) hold with ``ring_clk`` at its rated 10 ns. At any other
+ratio add 8 ``ring_clk`` cycles.
 
 A frame is taken whole or not at all. A node drops, byte for byte, any frame
 whose first byte arrives while it is in reset. The top's node in addition drops
@@ -207,23 +212,27 @@ later. No transfer is taken from the cycle in which a ready falls.
   initial P is the ring's current ``P0``. ``STATUS`` bit 0 reads 0 until the
   initialization ends.
 - After release the partition needs at most 200 ``clk`` cycles with
-  ``ring_clk`` running (settings fetch and 64 SRAM writes) and the top at most
-  300, before ready rises.
+  ``ring_clk`` running (settings fetch and 64 SRAM writes) before ``fe_ready``
+  rises, and the top at most 300 (settings fetch and 128 SRAM writes) before
+  it takes beams from its partitions.
 
 ``ring_rst_n`` alone (minimum 4 ``ring_clk`` cycles low, and 2 ``clk`` cycles
 where ``ring_clk`` is the faster clock, so that the core's own sample of the pin
 sees it):
 
 - Returns the ring registers to their reset values, clears the node pipelines
-  and drops frames as above. The top's ``ring_out`` reads 0 with
-  ``ring_out_sof`` low from the second ``ring_clk`` edge after ``ring_rst_n``
-  falls.
+  and drops frames as above. The status registers read 0 until their next
+  refresh. The top's ``ring_out`` reads 0 with ``ring_out_sof`` low from the
+  second ``ring_clk`` edge after ``ring_rst_n`` falls.
 - The core keeps its copy of the settings and its traffic. ``KEXP``, ``P0`` and
   ``RHO`` then read back their reset values while the core still uses the
-  last written ones, until the next write.
+  last written ones, until the next write of any setting of that node, which
+  hands the core every setting of the node as it then reads, reset values
+  included. After a ring reset a write of ``P0`` alone thus makes the
+  partition use ``KEXP``'s reset value 5 from the next slot boundary.
 - A settings transfer in flight when the ring reset asserts either completes
-  with the value being written or does not happen; the core never takes a
-  reset value from a ring reset.
+  with the value being written or does not happen, so a ring reset alone never
+  changes the core's copy.
 
 Both together (each at its own minimum): as both alone. The core waits for the
 ring to leave reset before it can fetch its settings and initialize. To that

@@ -270,7 +270,12 @@ own cells                     about 16,000; plan at     29,932         39,834 ro
                                                         39,832 routed                 from the                          the rev E RTL,
                                                                                       patched RTL,                      40,336 routed
                                                                                       39,842 routed
-logic cells of all levels     about 116,000             117,318        117,318        118,693          118,693          118,706            sign-off ``levels``
+placed cells of all levels    about 116,000             140,724, 21%   140,750, 21%   140,766, 21%     142,456, 23%     142,456, 23%       sign-off ``placement`` of
+                                                        over           over           over             over             over               each level, four
+                                                                                                                                           partitions and the top
+logic cells of all levels     not set                   117,318        117,318        118,693          118,693          118,706            sign-off ``levels``
+                                                                                                                                           (synthesized, buffers
+                                                                                                                                           and ties aside)
 SLVT share                    at most 32%, 28% at rev   8.9%           8.9%           8.9%             8.8%             8.8%               ``make vt-share``,
                               A                                                                                                            ``vt-share-revb`` and so
                                                                                                                                            on

@@ -331,8 +331,8 @@ Alignment. ``ulc_align`` holds eight beams of each polarization. When both
 heads are present and their tags are equal, the pair is passed on. When they
 differ, the head with the earlier tag is dropped and a status counter of the
 group counts it. A tag (sym, sb) is earlier than (sym', sb') when
-d = (sym' - sym) mod 14 lies in 1 to 6, or when d = 0 and sb < sb'. Symbols
-that are seven apart count the first head as later. The comparison works
+d = (sym' - sym) mod 14 lies in 1 to 6, or when d = 0 and sb < sb'. Where the
+symbols are seven apart, polarization 1's head is dropped. The comparison works
 across the subframe wrap, so after a reset that catches one polarization at
 (13, 38) and the other at (0, 0), only the run (13, 38) is dropped.
 
@@ -443,7 +443,7 @@ budget                 value
 =====================  ==========================================================
 snapshot interval      18 cycles per partition and per combined sample of a group
 tracker loop           36 cycles (54 with ``N_CMUL`` = 2) from compute start to written state
-cells                  25,000 per partition and 40,000 placed of the top's own, 117,000 in all (plan at freeze)
+cells                  25,000 per partition and 40,000 placed of the top's own, 140,000 in all (plan at freeze)
 SLVT                   at most 32% of cells per level, rev A at most 28%
 static IR drop         1.5% inside the partition and 1.5% in the top; 2.0 mW per 64x256 and 1.0 mW per 128x64 SRAM
 port delays            front end 40% in, fronthaul 45% out, ring 5.0 ns, scan 40% in and 45% out of 10 ns
@@ -484,7 +484,13 @@ total routed (synthesized)                  25,223       total routed (synthesiz
                                             (21,854)                                                     (29,932)
 ==========================================  ===========  ==============================================  ===========
 
-With four partitions the design has 117,318 standard cells at all levels.
+With four partitions the routed rev A design places 4 x 25,223 + 39,832 =
+140,724 standard cells at all levels, 21% over the requirement of about
+116,000 placed cells. At rev D and rev E, with the spare cells, it places
+4 x 25,530 + 40,336 = 142,456, 23% over. Decap cells are not counted. The
+synthesized netlists of all levels hold 117,318 logic cells at rev A, buffers
+and ties aside (the sign-off ``levels`` figure), which is not a count of
+placed cells.
 
 RTL freeze
 ----------

@@ -340,6 +340,18 @@ steady-state rate with ``+throughput``: at most    throughput
 18.0 ``clk`` cycles an output (the slower group)
 =================================================  ================================================
 
+The ready bound is checked in ``clk`` cycles alone, which is the interface's
+bound with ``ring_clk`` at its rated 10 ns. Every run listed below has
+``ring_clk`` at 10 ns or faster, and a run with a slower ``ring_clk`` would
+fail the check without a fault in the design. The top bench holds
+``feN_ready`` to 300 cycles, not to the partition's 200, and does not time the
+top's own initialization. Three behaviours of the interface are not checked:
+the age bound of a status read (the bench polls for up to 3 us), the reset
+value 5 of ``KEXP`` that a write of ``P0`` alone hands the core after a ring
+reset (the bench writes back only values that the core already uses), and the
+clamp of a ``KEXP`` word with bits set above bit 3 (0x0010 stores 10). The
+``RHO`` clamp of a word with bit 15 set is checked (40,000 stores 32767).
+
 Plusargs
 ~~~~~~~~
 

@@ -73,4 +73,5 @@ run    level and flow            stage         WNS             TNS    hold   ove
 20     top rev D, release 1.5    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels
 20     pol rev E, release 1.5    sign-off      +42.9 (969.69)  0      +9.2   0         0     25,530  OPEN: mutants; M1 to M3
 20     top rev E, release 1.5    sign-off      +47.2 (969.69)  0      +10.3  0         0     40,336  OPEN: levels; M1 to M3
+21     pol and top benches       RTL bench     --              --     --     --        --    --      ring bounds hold
 =====  ========================  ============  ==============  =====  =====  ========  ====  ======  ==========================

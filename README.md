@@ -37,7 +37,7 @@ ns, rev B at 0.96969 ns.
 | ECO netlist | proved against rev A's | | proved | | proved | `make equiv-revb-pol`, `-top` |
 | frozen ports, logic, clock tree, pins, pin order, outline | unchanged | | 0 changes | | 0 changes | sign-off `frozen` |
 | throughput | 54.0 M/s, at most 18 cycles | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | 18 cycles, 54.6 M/s | 18 cycles, 57.3 M/s | bench workload |
-| cells | about 25,000 a partition, 16,000 own at the top, 116,000 in all | 21,854 synthesized, 25,223 routed | 25,229 routed | 29,932 own synthesized, 39,832 routed; 117,318 in all | 39,834 routed; 117,318 in all | sign-off `size`, `placement`, `levels` |
+| cells | about 25,000 a partition, 16,000 own at the top, 116,000 placed in all | 21,854 synthesized, 25,223 routed | 25,229 routed | 29,932 own synthesized, 39,832 routed; 140,724 placed in all, 21% over | 39,834 routed; 140,750 placed in all, 21% over | sign-off `size`, `placement` |
 | SLVT share | at most 32% (28% at rev A) | 9.9% | 9.9% | 8.9% | 8.9% | `make vt-share`, `vt-share-revb` |
 | outline | partition about square, top about 4:1, channels at most 10 um | 123.876 x 106.92 um, 52.3% at the floorplan | the same | 523.584 x 144.72 um, 3.62:1, channels 8.316 um | the same | sign-off goals, floorplan check, integration notes |
 | static IR drop, estimate | 1.5% a level, 3% a rail for both | 0.28% | 0.29% | 0.80%; both levels 0.92% (VDD), 0.93% (VSS) | 0.83%; 0.95%, 0.97% | sign-off, `make ir-split` |
@@ -61,7 +61,10 @@ lengthen. The proofs rerun outside the sign-off with longer limits are in run
 record "Mutants". The top is open on its `levels` check alone, which stays
 open while the partition is. Of the own checks, only `revc-arrivals-top`
 fails, since in rev C one SRAM clock arrives 5.7 ps after rev B's against 5
-ps. The open items are listed in `signoff/pending`, the runs in `runs/`, and
+ps. At rev A the design places 140,724 cells at all levels, 21% over the
+required size of about 116,000, because the top's own logic took 39,832 cells
+against an estimate of 16,000 (specification, section Planned size). The open
+items of the sign-off are listed in `signoff/pending`, the runs in `runs/`, and
 rev C to rev E's figures, the caveats and the earlier releases in [doc/revisions.rst](doc/revisions.rst).
 
 Every figure here and in doc/revisions.rst was read against its source, the
