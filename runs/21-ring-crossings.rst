@@ -35,7 +35,8 @@ written. Each clamp compares the whole 16-bit ``write_word`` without sign.
 
 Runs. Both benches ran in the simulator from a copy of tb/ that was not kept,
 in which the ready bound and the 3 us status poll were relaxed and the time
-from each status sample to the ring write of the next was logged. The partition
+from each status sample to the ring write of the next was logged. The watchdog
+and the time limit were raised by their plusargs. The partition
 ran muted_column, muted_column_shift, reset_mid, reset_sweep and ring_sweep, the
 top reset, reset_sweep, ring_mid and reset_random with ``+settings_first``, and
 the status age was taken in the partition's ring_mid, ring_writes,
@@ -47,6 +48,7 @@ from the later release of the two resets.
                       cycles (bound)              most ``clk`` cycles         most          plus 8 ``clk``
                                                   (bound)
 ====================  ==========================  ==========================  ============  ======================
+0.1 ns                73 (201)                    not run                     not run       9.3 ns
 0.43 ns               74 (203)                    137 (303)                   9.4 ns        13.3 ns
 3 ns                  82 (224)                    not run                     27.3 ns       44.1 ns
 10 ns                 122 (200)                   164 (300)                   88.0 ns       128.1 ns
@@ -58,10 +60,10 @@ from the later release of the two resets.
 ``clk`` was at 1.01725 ns. At 0.96969 ns with ``ring_clk`` at 10 ns the largest
 figures were 126 and 164 cycles and 88.1 ns. The time from a write to the
 core's take was not measured, so the write that finds a transfer in flight
-rests on the reading. A harness of two
-``ulc_ring_node`` copies with the partition's and the top's parameters, also
-not kept, wrote ``KEXP`` 0x0010 and 0x8003 (both stored 10) and 0, and
-``RHO`` 0xFFFF and 0x8000 (both stored 32767) and 5 (stored 128). After a ring
+rests on the reading. A harness of two ``ulc_ring_node`` copies with the
+partition's and the top's parameters, also not kept, wrote ``KEXP`` 0x0010 and
+0x8003 (both stored 10) and 0 (stored 1), and ``RHO`` 0xFFFF and 0x8000 (both
+stored 32767) and 5 (stored 128). After a ring
 reset it showed ``KEXP`` reading 5 while the core kept 10, and after a write of
 ``P0`` alone the core's ``KEXP`` became 5.
 
