@@ -276,15 +276,15 @@ the pending rows of the five partition configurations start with "tool:".
 
 **Proof logs at the command's limits** (``--only mutants`` at patience 4, rev A's draw):
 
-=======  ================================================================  ==========================================
-mutant   ``proofN.log``, last line                                          ``spreadN.log`` when stopped
-=======  ================================================================  ==========================================
-13       ``Reached limit on the number of timeframes (8).``                 frame 38 at 10.5 s, no result
-22       ``Reached limit on the number of timeframes (8).``                 frame 52 at 4.5 s, no result
-23       ``Output 0 of miter "proof_proof_miter" was asserted in frame 84.``  frame 45 at 5.2 s, no result
-26       ``SATISFIABLE    Time =     0.00 sec``                             frame 45 at 10.4 s, no result
-30       ``Reached limit on the number of timeframes (8).``                 frame 23 at 6.0 s, no result
-=======  ================================================================  ==========================================
+======  ===================================================================  ==========================================
+mutant  ``proofN.log``, last line                                            ``spreadN.log`` when stopped
+======  ===================================================================  ==========================================
+13      ``Reached limit on the number of timeframes (8).``                   frame 38 at 10.5 s, no result
+22      ``Reached limit on the number of timeframes (8).``                   frame 52 at 4.5 s, no result
+23      ``Output 0 of miter "proof_proof_miter" was asserted in frame 84.``  frame 45 at 5.2 s, no result
+26      ``SATISFIABLE    Time =     0.00 sec``                               frame 45 at 10.4 s, no result
+30      ``Reached limit on the number of timeframes (8).``                   frame 23 at 6.0 s, no result
+======  ===================================================================  ==========================================
 
 After its bounded check, ``dprove`` prints nothing until the CPU limit stops
 it. The RAM-pin proofs were still adding frames when they were stopped. So
@@ -398,3 +398,67 @@ draw                            release 1.3                release 1.4          
 
 The proof times are in the table of reruns above; in the command's own runs
 every survivor's proof stopped at its 20 s and 12 s limits.
+
+Survivors without a test
+------------------------
+
+The survivors above are the partition's draw of all mutants, and the tables
+list none for the top, whose draws pass. The other draws pass their limits and
+have survivors that no test was added for. Their text is
+that of the CI run on commit c859b4c (``signoff-pol-function`` and
+``signoff-top-function``, command version 1.6d). Only the readings given were
+made, and no proof was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - survivor
+     - mutation
+     - reading
+   * - partition 91 (control)
+     - ``ulc_pol_seq.sv:105``: ``take`` stuck at 0 as the enable of ``last_sb``
+     - not analysed
+   * - partition 96 (control)
+     - ``ulc_ring_node.sv:312``: ``stat_start`` inverted as the enable of
+       ``stat_hold``
+     - ``stat_hold`` reloads while the request is high, so the ring takes a
+       whole word that can be newer than the design's. The bench polls status
+       registers until they match, so it accepts the newer value. Only the
+       rule that the word is stable under the request is broken.
+   * - partition 100 (control)
+     - ``ulc_pol_beam.sv:49``: ``frame_go`` inverted as the enable of
+       ``tag_sym``
+     - not analysed
+   * - partition 104 (control)
+     - ``ulc_ring_node.sv:236``: ``!cfg_req`` stuck at 1 in ``cfg_start``
+     - A write that arrives after the core has taken the held word, but
+       before the ring sees the acknowledge, reloads the held word and clears
+       the pending flag, so the core never receives it. In a harness of one
+       node copy (not kept) with eight writes in a row and ``clk`` at 1 ns,
+       the mutant lost the last write in 9 of 91 tries over ``ring_clk``
+       periods of 0.4 to 6 ns and seven phases, all at 0.4, 0.7 and 1.0 ns,
+       and the node as designed in none. No bench run has such a burst.
+   * - top 3 (all)
+     - ``ulc_cmul.sv:64``: bit 17 of ``~ii_high_term`` stuck at 1 under
+       ``conj_1``, in ``u_pol0``
+     - not analysed
+   * - top 5 (all)
+     - ``ulc_ring_node.sv:246``: the acknowledge synchronizer's output stuck at
+       1 as the condition that clears ``cfg_req``
+     - The request becomes a pulse. The partition's ``ring_fast`` run catches
+       this mutation, and the top bench has no run with a fast ``ring_clk``.
+   * - top 101 (control)
+     - ``ulc_pol_seq.sv:72``: bit 1 of the next ``offset`` inverted, in
+       ``u_pol0``
+     - The frame still lasts 18 cycles, with the count in another order, and
+       the snapshot buffer is released in cycle 15 of the frame instead of
+       cycle 17. Not analysed further.
+   * - top 107 (control)
+     - ``ulc_pol_seq.sv:84``: ``any_taken`` stuck at 1 in ``new_run``, in
+       ``u_pol0``
+     - not analysed
+   * - top 109 (control)
+     - ``ulc_pol_seq.sv:94``: ``take`` stuck at 1 as the enable of ``frozen``,
+       in ``u_pol2``
+     - not analysed
